@@ -96,3 +96,69 @@ The front half (ingest to readout) and the back half (sort network to output) me
      - From the formatter, a pulse when a tile's first beat takes its plan. ``plan_valid`` must be high then, which an assertion in the formatter checks
 
 The sorter returns a credit when a window's last beat has entered the output register. Credits cover the window store rows and the order queue, so sorted orders never wait without storage when the east side stalls.
+
+Ping-pong timing
+----------------
+
+Tile N is written into half A while tile N-1 is read from half B. With back-to-back full tiles no cycle is spare, so the hazards are resolved where they occur rather than at ``s_axis_tready``:
+
+- Readout of a tile starts the cycle after its last row is written, or when the previous readout ends if that is later, and reads one row a cycle with no gap inside a window.
+- Degree updates run two cycles behind the row write. The last row's updates are still in flight while the first lookups issue, and they are forwarded to the lookups by word address, exactly as to later updates.
+- The degree counters are cleared without sweep cycles. Each macro word has a valid flop, and the 64 flops of a bank are cleared in the cycle of the new tile's first update in that half. The first update of an invalid word writes the whole word with the other lanes zero. The write data is one count byte and a one-hot lane select, ANDed per lane beside the macro, so each macro channel carries about 30 nets.
+- Ingest raises ``s_axis_tready`` on the prediction that the half will be free in time, which holds without back-pressure. The free test is made at the new tile's first row write and first update. If the east side stalls the old readout, ingest keeps accepted beats in a four-entry input buffer until the half is free.
+
+Latency budget
+--------------
+
+Cycles are counted from the edge that accepts a tile's last beat (cycle 0) to its first output beat, without back-pressure. The bound is 48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Done by
+   * - input register, checks, row write
+     - 2
+     - 2
+   * - first row read and register
+     - 2
+     - 4
+   * - degree lookup and register
+     - 2
+     - 6
+   * - window fill (R = 4 rows)
+     - 4
+     - 10
+   * - sort network (15 levels at 32 keys)
+     - 15
+     - 25
+   * - order queue, rank, crossbar, formatter, output register
+     - 4
+     - 29
+   * - planner, from the last counts in cycle 3
+     - at most 20
+     - 23
+
+The planner finishes before the first beat is formed, so the beat never waits for its plan, and the window store never holds a window longer than the table says.
+
+The last-beat hold (see the interface, Input flow control) releases a tile's last beat only when the previous tile has at most G rows left to read. The new tile's readout then starts at most G cycles late, so its latency is at most G + 29. The hold threshold is therefore G = 47 - 29 = 18, and it is recomputed from this table whenever a stage is added. Any such stage also adds a row to the window store. The true spare is the difference between 48 and G + 29, one cycle today. The figure that the workload measures (29 for back-to-back full tiles) is not the worst case, so the tiles run measures the latency of a short tile right behind a full one as well.
+
+The hold also waits until the previous tile's first output beat has taken its plan. The planner therefore works on one tile at a time, the counts of a tile are copied into it at the tile's end, and the histogram set is free again at once. Three 8-beat tiles whose last beats arrive 8 cycles apart are then spaced by the hold, and each still leaves within 48 cycles of its accepted last beat.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (740.7 ps) reaches every datapath register and all 24 macros. ``hclk`` (2.5 ns) reaches only the register file and its half of each crossing. The two clocks are asynchronous.
+
+- Configuration crosses from hclk to core_clk as held data qualified by a request level, synchronized by three core_clk stages and acknowledged through two hclk stages. Status counters cross the other way as snapshots, requested continuously by the hclk side.
+- Held crossing data has no reset. A reset of one side clears only its handshake flops, so the other side sees either no request or a request for data that is still stable.
+- ``core_rst_n`` is asserted asynchronously through the reset synchronizer and released after three core_clk edges. It gates ``s_axis_tready`` at once. ``hresetn`` is a synchronous reset of the hclk domain, timed under the AHB budget, with no synchronizer, so the register file leaves reset on the same hclk edge as the bus.
+- Every flop except the reset synchronizer has a synchronous reset or none, because ASAP7's scan flops have no asynchronous reset.
+
+The minimum reset lengths follow from the crossings. A core reset must be seen by the two hclk synchronizer stages of the core-ready level, which needs a low pulse of at least two hclk periods plus one for sampling. The synchronizer stretches the pulse by three core cycles, and 16 core cycles (11.9 ns) cover 7.5 ns with margin. An hclk reset must outlast a capture already started in the core, which takes three synchronizer stages and one capture cycle (3.0 ns). Four hclk cycles (10 ns) cover it.
+
+Test
+----
+
+``test_mode`` bypasses the reset synchronizer and holds every clock gate's test enable. ``scan_en`` selects shift. In shift mode both clock ports carry ``scan_clk`` (10 ns), so the 16 chains may mix domains, and a lockup latch is placed where a chain passes between the two clock trees. No chain ends on a synchronizer's first stage.

@@ -1,0 +1,101 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements alone before design work started, and again for a second set of cases. Each finding below was worked through as a concrete case. The table gives the failing case, its severity, the fix that is now in the specification, and the bench run or layout run that covers it. Bench runs are named by their plusargs (``test=tiles`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A 64-beat tile right after a full tile waits for the predecessor's 256 beats and leaves about 221 cycles after its last beat
+     - serious
+     - Ingest holds a tile's last beat while the previous readout has more than 18 rows left. Readout starts after the later of the last row write and the end of the previous readout
+     - ``test=tiles`` (48-cycle assertion on every tile, short and one-beat tiles behind full ones). Timing of the ``s_axis_tlast`` to ``s_axis_tready`` path at both corners
+   * - DR2
+     - The planner finishes after the first beat is formed, the window store overflows and readout stalls (7.94 pairs a cycle)
+     - serious
+     - The plan is registered by cycle 23. The window store is sized for the longest stay plus four rows
+     - Assertion in the formatter that the plan is valid when a tile's first beat takes it (every run). ``test=workload`` measures 256 cycles a tile
+   * - DR3
+     - One count byte repeated across lanes stores 1 in all eight counters of a new word, and back-to-back updates to two lanes of a word lose a count
+     - serious
+     - Lane data is the count byte ANDed with a one-hot lane select. The first write of a word writes every lane. Forwarding by word address
+     - ``test=records`` (several voxels in one word, consecutive and far apart). Degree counter unit test
+   * - DR4
+     - Waiting for the last read and lookup before raising ``s_axis_tready`` costs 4 cycles a tile. Clearing valid flops at the new tile's first beat corrupts the old tile's last lookups
+     - serious
+     - ``s_axis_tready`` rises on the prediction. The free test is made at the first row write and first update. A four-entry input buffer. Valid flops clear at the first update
+     - ``test=workload`` (256 cycles a tile). ``test=backpressure`` with stalls across the hand-over, compared with the model
+   * - DR5
+     - A transfer in the first cycle after a reset is lost (hresetn synchronizer, registered ``s_axis_tready``)
+     - serious
+     - ``hresetn`` is a synchronous reset with no synchronizer. ``s_axis_tready`` is gated by the asynchronously asserted core reset
+     - ``test=core_reset`` and ``test=ahb_reset`` (a beat and an AHB access in the first cycle after each reset)
+   * - DR6
+     - After one domain's reset the core runs on defaults while AHB reads programmed values. A write during a tile gives the tile its successor's TILE_SIZE
+     - serious
+     - The register file resends the whole configuration after either reset. The core holds ``s_axis_tready`` low until it has one. Configuration captured at a tile's first beat
+     - ``test=core_reset``, ``test=ahb_reset`` (one and two prior writes), ``test=config`` (write in mid-tile)
+   * - DR7
+     - SRAM derates fail the constraint check, and an early derate on checks cuts the SRAM hold check below 50 ps
+     - serious
+     - SRAM cell delays SS 0.90 and 1.17, TT 0.90 and 1.10, FF 0.86 and 1.10. Aging on setup checks only. Hold checks never below 50 ps
+     - ``signoff run --early`` in CI (sdc check). Whole sign-off run, slack at FF on every SRAM input
+   * - DR8
+     - The eastern third reaches 64 to 74% after repair while the west is near 18%
+     - serious
+     - The window store runs along the middle band, split by slot. No region is planned above about 55% at placement
+     - Placement run with its density map and picture in runs/. The floorplan check reports each region's density
+   * - DR9
+     - Null records take middle ranks, so beats address fewer than eight banks
+     - moderate
+     - Null records rank last in their slot
+     - ``test=records`` (nulls in several banks) and the bench assertion on every beat
+   * - DR10
+     - W = 0 divides by zero, and a TILE_SIZE of 0 or 1 gives no plan or 2,048 work tiles
+     - moderate
+     - n = max(1, ceil(W/T)), no cuts when W = 0. TILE_SIZE is a power of two from 64 to 2,048, and other writes are refused
+     - ``test=config`` (all-null and one-record tiles, every legal TILE_SIZE, illegal writes). Planner unit test
+   * - DR11
+     - Pin channels beside the macros get no taps from the stock insertion, and hold buffers crowd them
+     - moderate
+     - Taps in narrow channel rows by script. Only the read select and first hold buffer of each SRAM input in a channel
+     - ``signoff run --early`` tap rule on the placed design. Floorplan check
+   * - S1
+     - Three 8-beat tiles with last beats 8 cycles apart meet a planner that is busy for 23 cycles a tile. Later tiles get an old plan, and the third leaves 56 cycles after its last beat
+     - serious
+     - Counts are copied into the planner at the tile's end. The last-beat hold also waits until the previous tile's first beat has taken its plan
+     - ``test=tiles`` (three 8-beat tiles back to back, plan and latency checked). Formatter assertion
+   * - S2
+     - A reset of one domain clears held crossing data while the other domain captures it, so the core can take a mixed TILE_SIZE
+     - serious
+     - Held crossing data has no reset in either direction. Each reset's minimum length covers a capture already under way
+     - ``test=both_resets`` (resets asserted in each cycle of a configuration and a snapshot transfer)
+   * - S3
+     - The 18-row hold spends the latency spare, so a stage added later breaks the bound for a short tile behind a full one while the workload still passes
+     - serious
+     - The hold threshold is 47 minus the latency table's total and is recomputed with every added stage. The true spare is stated
+     - ``test=tiles`` (short tile right behind a full one)
+   * - S4
+     - An output register that only sees a registered ``m_axis_tready`` loses or repeats a beat when ready falls
+     - serious
+     - ``m_axis_tready`` drives the output register's load and the skid buffer's pop directly. Only the stall sent upstream is registered
+     - ``test=backpressure`` (ready toggling every cycle). Timing of the ``m_axis_tready`` enable tree
+   * - S5
+     - When the east stalls, sorted keys that leave the network have no storage and are overwritten
+     - serious
+     - An order queue with one entry for each window in flight. Readout issues a window only against a credit that covers the window store and the queue
+     - ``test=backpressure`` (30-cycle stalls with windows in the network)
+   * - F1
+     - The ``s_axis_tlast`` to ``s_axis_tready`` path has 740.7 - 300 - 300 - 25 = 115.7 ps for an input buffer, one gate and an output buffer at SS with aging
+     - moderate
+     - The gate sits beside the west pins with the hold flag registered next to it. The path is timed at both corners like any other
+     - Sign-off timing of ``s_axis_tready`` in mode func
+
+Not covered by either review: the clock tree and its trunk layers, the power grid in detail, scan stitching and the crossing structure after layout. These are covered by the first full layout and its sign-off run.
