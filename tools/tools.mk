@@ -1,0 +1,18 @@
+# SYNTHESIS, PLACE AND ROUTE, SIMULATION, EQUIVALENCE
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL   ?= laypnr
+SIM_TOOL   ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+THREADS ?= 8
+
+# Synthesis reads its settings from the environment (see synth.tcl).
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+
+# A stage script runs as: $(PNR) flow/STAGE.tcl
+PNR = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
+
+# Stage logs keep the tool's own messages.
+PNR_LOG = -log
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
