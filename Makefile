@@ -1,0 +1,128 @@
+include tools/tools.mk
+
+DESIGN := forestay_rbp
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_DIR := build/kit
+FLOW_DIR := build/flow
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+DESIGN_JSON ?= design.json
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+export PLATFORM_DIR KIT_DIR FLOW_DIR THREADS
+export PROJECT_ROOT := $(CURDIR)
+
+STAGE := scripts/stage.sh
+SETTINGS := flow/settings.tcl
+SDC := constraints/func.sdc constraints/shift.sdc
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+# Every stage target runs its step only when the contents of its inputs changed.
+.PHONY: all kit synth floorplan pdn taps scan_swap global_place scan_stitch place \
+	cts global_route detail_route fill gds views route final early \
+	floorplan-check floorplan-check-bad picture clean-flow versions
+
+all: final
+
+versions:
+	@$(TOOL_VERSIONS)
+
+# AUTOMOTIVE KIT
+kit:
+	@$(STAGE) kit $(KIT_DIR)/manifest.txt $(FLOW_DIR)/kit.log scripts/make_kit.tcl -- \
+		tclsh scripts/make_kit.tcl $(PLATFORM_DIR) $(KIT_DIR)
+
+# SYNTHESIS
+synth: kit
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no files" >&2; exit 1; }
+	@$(STAGE) synth $(FLOW_DIR)/synth.v $(FLOW_DIR)/synth.log \
+		$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc $(KIT_DIR)/manifest.txt -- \
+		env DESIGN_JSON=$(DESIGN_JSON) NETLIST=$(FLOW_DIR)/synth.v REPORT_DIR=$(FLOW_DIR)/reports \
+		KIT_LIBS="$(KIT_DIR)/lib/SS/*.lib" \
+		MACRO_LIBS="$(KIT_DIR)/lib/macros/fakeram_256x128.lib $(KIT_DIR)/lib/macros/fakeregfile_64x64.lib" \
+		SDC=constraints/func.sdc SDC_DIR=/opt/signoff \
+		DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*" \
+		SIGNOFF_MODE=func SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS \
+		$(SYNTHESIZE)
+
+# LAYOUT STAGES
+# stage NAME, PREVIOUS RESULT, EXTRA INPUTS
+define layout_stage
+	@$(STAGE) $(1) $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).log \
+		flow/$(1).tcl $(SETTINGS) $(2) $(3) -- \
+		$(PNR) flow/$(1).tcl
+endef
+
+floorplan: synth
+	$(call layout_stage,floorplan,$(FLOW_DIR)/synth.v,$(SDC))
+
+pdn: floorplan
+	$(call layout_stage,pdn,$(FLOW_DIR)/floorplan.odb)
+
+taps: pdn
+	$(call layout_stage,taps,$(FLOW_DIR)/pdn.odb)
+
+scan_swap: taps
+	$(call layout_stage,scan_swap,$(FLOW_DIR)/taps.odb)
+
+global_place: scan_swap
+	$(call layout_stage,global_place,$(FLOW_DIR)/scan_swap.odb,$(SDC))
+
+scan_stitch: global_place
+	$(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb)
+
+place: scan_stitch
+	$(call layout_stage,place,$(FLOW_DIR)/scan_stitch.odb,$(SDC) flow/report.tcl $(wildcard signoff/pending))
+
+cts: place
+	$(call layout_stage,cts,$(FLOW_DIR)/place.odb,$(SDC) flow/report.tcl $(wildcard signoff/pending))
+
+global_route: cts
+	$(call layout_stage,global_route,$(FLOW_DIR)/cts.odb,$(SDC) flow/report.tcl $(wildcard signoff/pending))
+
+detail_route: global_route
+	$(call layout_stage,detail_route,$(FLOW_DIR)/global_route.odb,$(SDC) flow/report.tcl $(wildcard signoff/pending))
+
+fill: detail_route
+	$(call layout_stage,fill,$(FLOW_DIR)/detail_route.odb)
+
+route: detail_route
+
+# GDS AND HAND-OFF VIEWS
+gds: fill
+	@$(STAGE) gds $(FLOW_DIR)/$(DESIGN).gds $(FLOW_DIR)/gds.log \
+		flow/merge_gds.py $(FLOW_DIR)/final.def -- \
+		$(KLAYOUT) -zz -rd def=$(FLOW_DIR)/final.def -rd out=$(FLOW_DIR)/$(DESIGN).gds \
+		-rd platform=$(PLATFORM_DIR) -r flow/merge_gds.py
+
+views: fill
+	@for corner in SS TT FF; do \
+		$(STAGE) views_$$corner $(FLOW_DIR)/views/$(DESIGN).$$corner.lib $(FLOW_DIR)/views_$$corner.log \
+			flow/views.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/fill.odb -- \
+			env VIEW_CORNER=$$corner $(PNR) flow/views.tcl || exit 1; \
+	done
+
+final: gds views
+
+# CHECKS
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff/$(DESIGN).early
+
+floorplan-check: place
+	CHECK_DEF=$(FLOW_DIR)/place.def CHECK_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/floorplan_check.tcl
+
+# A placed layout spoiled by the kept bad case must fail the check.
+floorplan-check-bad: place
+	@if CHECK_DEF=$(FLOW_DIR)/place.def CHECK_EDIT=tests/cases/floorplan_bad.tcl \
+		CHECK_CHAINS=tests/cases/floorplan_bad_chains.txt \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/floorplan_check.tcl; then \
+		echo "floorplan check passed a bad floorplan" >&2; exit 1; \
+	else echo "floorplan check failed the bad floorplan, as it must"; fi
+
+picture: place
+	$(KLAYOUT) -zz -rd def=$(FLOW_DIR)/place.def -rd png=$(FLOW_DIR)/reports/place.png \
+		-rd platform=$(PLATFORM_DIR) -r scripts/picture.py
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,143 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries SS
+read_verilog $work/synth.v
+link_design $design
+read_constraints func slow
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# OUTLINE
+# The core is sized from the synthesized netlist until the outline is frozen.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {sqrt($core_area / $aspect)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {$core_area / $core_height}]
+set core_width [expr {round($core_width / ($site_width * 4)) * $site_width * 4}]
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# MACROS
+# Finds a macro of the given master whose name holds the wrapper NAME.
+proc find_macro {master_name wrapper} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        if {[regexp "(^|\[./\])${wrapper}\[./\]" [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master_name in $wrapper, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc snap {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
+
+proc place_pair {first second x y channel} {
+    set width [expr {[[$first getMaster] getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    # Both macros have their pins on the west edge, so the first is mirrored to face the second.
+    place_macro -macro_name [$first getName] -location [list $x $y] -orientation MY
+    place_macro -macro_name [$second getName] -location [list [expr {$x + $width + $channel}] $y] -orientation R0
+    $first setPlacementStatus FIRM
+    $second setPlacementStatus FIRM
+    expr {2 * $width + $channel}
+}
+
+# Buffer macros: one row on the south edge, pair k holds slots 2k and 2k+1 of both halves.
+set x [expr {$core_left + $west_column}]
+for {set k 0} {$k < 4} {incr k} {
+    set half_a [find_macro $buffer_macro u_ram_a$k]
+    set half_b [find_macro $buffer_macro u_ram_b$k]
+    set x [snap $x $site_width]
+    set width [place_pair $half_a $half_b $x $core_bottom $buffer_channel]
+    set x [expr {$x + $width + $buffer_gap}]
+}
+set buffer_row_end $x
+
+# Degree macros: one row on the north edge, pair k is bank k of both halves.
+set degree_height [expr {[[[find_macro $degree_macro u_count_a0] getMaster] getHeight] / double($dbu)}]
+set y [expr {floor(($core_top - $degree_height) / $row_height + 1e-6) * $row_height}]
+set x [expr {$core_left + $west_column}]
+for {set k 0} {$k < 8} {incr k} {
+    set half_a [find_macro $degree_macro u_count_a$k]
+    set half_b [find_macro $degree_macro u_count_b$k]
+    set x [snap $x $site_width]
+    set width [place_pair $half_a $half_b $x $y $degree_channel]
+    set x [expr {$x + $width + $degree_gap}]
+}
+set degree_row_end $x
+# Rows stop a halo short of every macro, which keeps cells off the macro edges.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+puts [format "macros: buffer row ends at %.1f um, degree row at %.1f um of %.1f" \
+    $buffer_row_end $degree_row_end $core_right]
+
+# PINS
+proc port_names {pattern} {
+    set names {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$term getName]]} { lappend names [$term getName] }
+    }
+    return $names
+}
+
+set west_pins [port_names s_axis_*]
+set east_pins [port_names m_axis_*]
+set register_pins [concat [port_names ahb_*] hclk hresetn]
+set test_pins [concat [port_names scan_*] test_mode core_rst_n]
+
+set die_top [expr {$die_height}]
+set centre [snap [expr {$die_width / 2}] 0.048]
+place_pin -pin_name core_clk -layer M5 -location [list $centre $die_top] -pin_size {0.024 0.192}
+
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names $register_pins \
+    -region top:[expr {0.68 * $die_width}]-[expr {0.98 * $die_width}]
+set_io_pin_constraint -pin_names $test_pins \
+    -region top:[expr {0.30 * $die_width}]-[expr {0.66 * $die_width}]
+place_pins -hor_layers M4 -ver_layers M5
+
+# STREAM NETS
+# The streams stay below M6 so that the clock trunk has M6 and M7.
+foreach name [concat $west_pins $east_pins] {
+    set net [[$block findBTerm $name] getNet]
+    if {$net ne "NULL"} { set_net_routing -layers $stream_layers [get_nets [$net getName]] }
+}
+
+# CHECKS
+set placed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst isPlaced]} { incr placed }
+}
+require flow-floorplan-macros [expr {$placed == 24}] "$placed of 24 macros placed"
+require flow-floorplan-outline [expr {$buffer_row_end < $core_right && $degree_row_end < $core_right}] \
+    "macro rows overrun the core"
+
+save_stage floorplan 1

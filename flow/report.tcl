@@ -1,0 +1,32 @@
+# Sourced by the stages that report timing; STAGE names the result.
+set report_file $work/reports/$stage.rpt
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+set setup_wns [sta::worst_slack_cmd max]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+
+set cells 0
+set cell_area 0.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[string match FILL* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+sta::redirect_file_begin $report_file
+puts [format "stage %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells, %.1f um2 of cells" \
+    $stage [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns] $cells $cell_area]
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 5
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_setup -verbose
+sta::redirect_file_end
+
+puts [format "stage %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells, %.1f um2 of cells" \
+    $stage [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns] $cells $cell_area]

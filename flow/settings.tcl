@@ -1,0 +1,142 @@
+# PATHS
+set platform $::env(PLATFORM_DIR)
+set kit $::env(KIT_DIR)
+set work $::env(FLOW_DIR)
+set design forestay_rbp
+file mkdir $work/reports
+
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_64x64.lef]
+set macro_libs [list $kit/lib/macros/fakeram_256x128.lib $kit/lib/macros/fakeregfile_64x64.lib]
+set buffer_macro fakeram_256x128
+set degree_macro fakeregfile_64x64
+
+proc corner_libs {corner} {
+    global kit macro_libs
+    concat [lsort [glob $kit/lib/$corner/*.lib]] $macro_libs
+}
+
+# FLOORPLAN
+set utilization 0.58
+set aspect 1.6                 ;# width over height
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set buffer_channel 10.0        ;# pin channel between the two macros of a pair
+set buffer_gap 0.0            ;# pairs stand back to back
+set degree_channel 7.0
+set degree_gap 0.0
+set west_column 16.0           ;# input register column west of the macros
+set macro_halo 1.0
+
+# CELLS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set hold_buffer BUFx2_ASAP7_75t_R
+set lockup_latch DLLx1_ASAP7_75t_R
+set scan_chains 16
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_trunk_layers M6-M7
+set clock_leaf_layers M2-M5
+set stream_layers M2-M5
+
+# PLACEMENT
+set place_density 0.55
+
+# LOADING
+proc read_libraries {corner} {
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+    foreach lib [corner_libs $corner] { read_liberty $lib }
+}
+
+proc read_stage {stage} {
+    global work
+    read_db $work/$stage.odb
+}
+
+proc read_constraints {mode role} {
+    global kit
+    set ::env(SIGNOFF_MODE) $mode
+    set ::env(SIGNOFF_ROLE) $role
+    set ::env(SIGNOFF_CORNER) [dict get {slow SS typical TT fast FF} $role]
+    read_sdc [file join $::env(PROJECT_ROOT) constraints $mode.sdc]
+    source $kit/setRC.tcl
+}
+
+proc save_stage {stage {with_def 0}} {
+    global work
+    write_db $work/$stage.odb
+    if {$with_def} { write_def $work/$stage.def }
+}
+
+# Fails the run when a report finds a fault that signoff/pending does not list.
+proc pending_keys {} {
+    set path [file join $::env(PROJECT_ROOT) signoff pending]
+    set keys {}
+    if {[file exists $path]} {
+        set channel [open $path r]
+        foreach line [split [read $channel] \n] {
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} continue
+            lappend keys [lindex $line 0]
+        }
+        close $channel
+    }
+    return $keys
+}
+
+proc require {key ok message} {
+    if {$ok} return
+    foreach pattern [pending_keys] {
+        if {[string match $pattern $key]} {
+            puts "pending: $key: $message"
+            return
+        }
+    }
+    puts "FLOW FAIL: $key: $message"
+    exit 1
+}
+
+# Loads the slow and the fast corner for the stages that repair hold. The SDC's derates are
+# the slow corner's, so hold repair keeps a margin for the fast corner's lower early derate.
+set hold_margin 12
+proc read_two_corners {} {
+    global tech_lef cell_lefs macro_lefs
+    define_corners slow fast
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+    foreach lib [corner_libs SS] { read_liberty -corner slow $lib }
+    foreach lib [corner_libs FF] { read_liberty -corner fast $lib }
+}
+
+# Nets of the clock network that drive no register, macro or gate: the trunk.
+proc clock_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc is_trunk {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV)} [$master getName]]} { return 0 }
+    }
+    return 1
+}
