@@ -80,10 +80,10 @@ set_output_delay {*}[at_mean_arrival hclk] -max 1000 $ahb_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0 $ahb_outputs
 
 # SCAN PORTS
-# Chains begin and end on core_clk registers, so these ports get a north-edge budget on core_clk.
-set_input_delay {*}[at_mean_arrival core_clk] -max 1000 [get_ports {scan_in[*]}]
+# Chains begin and end on core_clk registers. The scan ports get the west stream's budget on core_clk, so that each chain end stays a register near the edge.
+set_input_delay {*}[at_mean_arrival core_clk] -max 300 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 1000 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival core_clk] -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_out[*]}]
 
 # CORE RESET
