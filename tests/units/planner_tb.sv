@@ -1,4 +1,3 @@
-// Unit testbench of the tile planner against a direct computation of the work plan.
 `timescale 1ns/1ps
 module planner_tb;
 
