@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_two_corners
+read_stage global_route
+set ::clock_tree_built 1
+read_constraints func slow
+
+# DETAILED ROUTE
+set_routing_layers -signal $signal_layers -clock $signal_layers
+detailed_route -output_drc $work/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+    -or_seed 1 -verbose 1
+set violations 0
+if {[file exists $work/reports/route_drc.rpt]} {
+    set channel [open $work/reports/route_drc.rpt r]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+
+# UNROUTED NETS
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
+save_stage detail_route 1
+
+# REPORTS
+set stage detail_route
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source [file join [file dirname [info script]] report.tcl]
+puts "detail_route: $violations router violations, $unrouted unrouted nets"
+require flow-route-drc [expr {$violations == 0}] "$violations router violations"
+require flow-route-open [expr {$unrouted == 0}] "$unrouted unrouted nets"
+require flow-route-setup [expr {$setup_wns >= 0}] \
+    [format "setup WNS %.1f ps after detailed route" [sta::time_sta_ui $setup_wns]]
+require flow-route-hold [expr {$hold_wns >= 0}] \
+    [format "hold WNS %.1f ps after detailed route" [sta::time_sta_ui $hold_wns]]
