@@ -1,0 +1,276 @@
+# Usage: CHECK_DEF=PLACED.def CHECK_CHAINS=CHAINS.txt openroad -exit scripts/floorplan_check.tcl
+# Exits 1 when the layout breaks a floorplan or scan target, 2 when it can't be read.
+
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : ""}]
+if {$def_file eq "" || $chain_file eq ""} {
+    puts "usage: CHECK_DEF=PLACED.def CHECK_CHAINS=CHAINS.txt openroad -exit floorplan_check.tcl"
+    exit 2
+}
+foreach path [list $def_file $chain_file] {
+    if {![file exists $path]} { puts "FAIL: missing $path"; exit 2 }
+}
+
+# TARGETS
+set aspect_target 1.6
+set aspect_tolerance 0.03
+set utilization_limit 0.75     ;# cells, taps and macros over the core, after repair
+set region_size 30.0           ;# um, square regions for the density map
+set region_limit 0.60          ;# placed cells over free area in one region
+set halo 1.0                   ;# um kept free around each macro
+set flush 0.1                  ;# um, macros snap to the M4 tracks
+set chain_count 16
+set trunk_layers {M6 M7}
+set top_signal_layer 7
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+if {[catch {read_def $def_file} message]} { puts "FAIL: $message"; exit 2 }
+# A test case may edit the layout before it is checked.
+if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
+
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set failures 0
+proc fail {text} { global failures; incr failures; puts "FAIL: $text" }
+proc note {text} { puts "  $text" }
+proc um {value} { global dbu; expr {$value / $dbu} }
+
+# OUTLINE AND UTILIZATION
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [um [expr {[$core xMax] - [$core xMin]}]]
+set core_height [um [expr {[$core yMax] - [$core yMin]}]]
+set aspect [expr {$core_width / $core_height}]
+note [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+if {abs($aspect - $aspect_target) > $aspect_tolerance} {
+    fail [format "aspect %.3f, target %.2f" $aspect $aspect_target]
+}
+
+set macros {}
+set cells {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp {^(FILL|DECAP)} [$master getName]]} {
+        lappend cells $inst
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+note [format "utilization %.1f%% (%d cells, %d macros)" [expr {100 * $utilization}] [llength $cells] [llength $macros]]
+if {$utilization > $utilization_limit} {
+    fail [format "utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+}
+if {[llength $macros] != 24} { fail "[llength $macros] macros, 24 planned" }
+
+# REGION DENSITY
+set columns [expr {max(1, int(round($core_width / $region_size)))}]
+set rows [expr {max(1, int(round($core_height / $region_size)))}]
+set step_x [expr {$core_width / $columns}]
+set step_y [expr {$core_height / $rows}]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+proc region_of {x y} {
+    global core_x core_y step_x step_y columns rows
+    set column [expr {min($columns - 1, max(0, int(($x - $core_x) / $step_x)))}]
+    set row [expr {min($rows - 1, max(0, int(($y - $core_y) / $step_y)))}]
+    list $column $row
+}
+array set used {}
+array set blocked {}
+foreach inst $cells {
+    set box [$inst getBBox]
+    set key [region_of [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+    set used($key) [expr {[info exists used($key)] ? $used($key) + $area : $area}]
+}
+# Macro area is taken out of each region it covers, on a 1 um raster.
+foreach inst $macros {
+    set box [$inst getBBox]
+    for {set x [expr {[um [$box xMin]] + 0.5}]} {$x < [um [$box xMax]]} {set x [expr {$x + 1.0}]} {
+        for {set y [expr {[um [$box yMin]] + 0.5}]} {$y < [um [$box yMax]]} {set y [expr {$y + 1.0}]} {
+            set key [region_of $x $y]
+            set blocked($key) [expr {[info exists blocked($key)] ? $blocked($key) + 1.0 : 1.0}]
+        }
+    }
+}
+set worst 0.0
+set worst_key ""
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        set key [list $column $row]
+        set free [expr {$step_x * $step_y - ([info exists blocked($key)] ? $blocked($key) : 0.0)}]
+        if {$free < 0.25 * $step_x * $step_y} continue
+        set density [expr {([info exists used($key)] ? $used($key) : 0.0) / $free}]
+        if {$density > $worst} { set worst $density; set worst_key $key }
+        if {$density > $region_limit} {
+            fail [format "region %s at %.1f, %.1f um is %.0f%% full" $key \
+                [expr {$core_x + $column * $step_x}] [expr {$core_y + $row * $step_y}] [expr {100 * $density}]]
+        }
+    }
+}
+note [format "densest region %s at %.0f%% (%d x %d regions)" $worst_key [expr {100 * $worst}] $columns $rows]
+
+# MACROS: PLACES, ORIENTATION, KEEP-OUTS
+proc macro_named {pattern} {
+    global macros
+    foreach inst $macros { if {[regexp $pattern [$inst getName]]} { return $inst } }
+    return ""
+}
+proc check_pair {first second edge channel_text} {
+    global core flush
+    if {$first eq "" || $second eq ""} { fail "missing macro of pair $channel_text"; return }
+    if {[$first getOrient] ne "MY" || [$second getOrient] ne "R0"} {
+        fail "$channel_text: orientations [$first getOrient] and [$second getOrient], expected MY and R0 (pins facing)"
+    }
+    set left [$first getBBox]
+    set right [$second getBBox]
+    if {[$left xMax] >= [$right xMin]} { fail "$channel_text: no channel between the pair" }
+    foreach inst [list $first $second] {
+        set box [$inst getBBox]
+        if {$edge eq "south" && abs([um [expr {[$box yMin] - [$core yMin]}]]) > $flush} { fail "[$inst getName] is not on the south edge" }
+        if {$edge eq "north" && abs([um [expr {[$box yMax] - [$core yMax]}]]) > $flush} { fail "[$inst getName] is not on the north edge" }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "[$inst getName] is not fixed" }
+    }
+}
+for {set k 0} {$k < 4} {incr k} {
+    check_pair [macro_named "u_ram_a$k\[./\]"] [macro_named "u_ram_b$k\[./\]"] south "buffer pair $k"
+}
+for {set k 0} {$k < 8} {incr k} {
+    check_pair [macro_named "u_count_a$k\[./\]"] [macro_named "u_count_b$k\[./\]"] north "degree pair $k"
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        fail "[$inst getName] lies outside the core"
+    }
+}
+set intruders 0
+set reach [expr {round($halo * $dbu) - 1}]
+foreach inst $cells {
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $reach && [$box xMin] < [$keep xMax] + $reach &&
+            [$box yMax] > [$keep yMin] - $reach && [$box yMin] < [$keep yMax] + $reach} {
+            incr intruders
+            if {$intruders <= 5} { fail "[$inst getName] lies within the $halo um keep-out of [$macro getName]" }
+        }
+    }
+}
+if {$intruders > 5} { fail "[expr {$intruders - 5}] more cells in macro keep-outs" }
+
+# PINS: SIDES AND LAYERS
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+proc pin_side {term} {
+    global die_box
+    lassign $die_box x0 y0 x1 y1
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$box xMin] <= $x0} { return [list west $layer [$box xMin]] }
+            if {[$box xMax] >= $x1} { return [list east $layer [$box xMin]] }
+            if {[$box yMax] >= $y1} { return [list north $layer [$box xMin]] }
+            if {[$box yMin] <= $y0} { return [list south $layer [$box xMin]] }
+            return [list inside $layer [$box xMin]]
+        }
+    }
+    return {none none 0}
+}
+set wrong 0
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    lassign [pin_side $term] side layer x
+    if {[string match s_axis_* $name]} {
+        set expected west; set expected_layer M4
+    } elseif {[string match m_axis_* $name]} {
+        set expected east; set expected_layer M4
+    } else {
+        set expected north; set expected_layer M5
+    }
+    if {$side ne $expected || $layer ne $expected_layer} {
+        incr wrong
+        if {$wrong <= 5} { fail "pin $name on the $side edge on $layer, expected $expected on $expected_layer" }
+    }
+    if {$name eq "core_clk"} {
+        set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+        if {abs($x - $centre) > 0.05 * [$die dx]} { fail "core_clk is [format %.1f [um [expr {$x - $centre}]]] um from the north centre" }
+    }
+}
+if {$wrong > 5} { fail "[expr {$wrong - 5}] more pins on the wrong edge or layer" }
+
+# SCAN CHAINS
+set channel [open $chain_file r]
+array set length {}
+set domains {}
+foreach line [split [read $channel] \n] {
+    if {[llength $line] < 3} continue
+    lassign $line chain flop domain
+    set length($chain) [expr {[info exists length($chain)] ? $length($chain) + 1 : 1}]
+    set tail($chain) [list $flop $domain]
+}
+close $channel
+if {[array size length] != $chain_count} { fail "[array size length] scan chains, $chain_count planned" }
+set lengths [lmap chain [array names length] { set length($chain) }]
+if {[llength $lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    note "scan chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+    if {$spread > 1} { fail "scan chains differ by $spread flops" }
+}
+foreach chain [array names tail] {
+    lassign $tail($chain) flop domain
+    if {[string match *sync_stage* $flop]} { fail "chain $chain ends on synchronizer flop $flop" }
+}
+set loose 0
+foreach inst $cells {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm SI] getNet] eq "NULL" || [[$inst findITerm SE] getNet] eq "NULL"} { incr loose }
+}
+if {$loose} { fail "$loose scan flops with an open SI or SE pin" }
+
+# ROUTING LAYERS
+# Applies once the layout holds wires: signals stay on M7 and below, clock trunks on M6 and M7.
+set high 0
+set trunk_off 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set layers {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != 9} {
+        if {$op in {0 1 2 3}} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL"} { dict set layers [$layer getName] 1 }
+        }
+    }
+    foreach layer [dict keys $layers] {
+        if {[regexp {^M(\d+)$} $layer -> level] && $level > $top_signal_layer} { incr high }
+    }
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        set long [lsearch -all -inline -regexp [dict keys $layers] {^M[2-5]$}]
+        if {[llength $long] && ![llength [lsearch -all -inline $trunk_layers [lindex [dict keys $layers] end]]]} {
+            incr trunk_off
+        }
+    }
+}
+if {$high} { fail "$high signal nets above M$top_signal_layer" }
+if {$trunk_off} { fail "$trunk_off clock trunk nets off M6 and M7" }
+
+if {$failures} {
+    puts "floorplan check: $failures failures"
+    exit 1
+}
+puts "floorplan check: pass"
