@@ -16,6 +16,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORT BUDGETS
+# Chains begin and end on core_clk registers, so in functional mode the scan ports have the west stream's budget.
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
 # CORNERS
 # The automotive set-up: the kit's Liberty with tightened transition limits, made by scripts/make_kit.tcl.
 
