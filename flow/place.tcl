@@ -15,7 +15,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

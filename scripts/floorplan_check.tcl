@@ -16,7 +16,7 @@ set aspect_target 1.6
 set aspect_tolerance 0.03
 set utilization_limit 0.75     ;# cells, taps and macros over the core, after repair
 set region_size 30.0           ;# um, square regions for the density map
-set region_limit 0.60          ;# placed cells over free area in one region
+set region_limit 0.58          ;# placed cells over free area in one region, about 55%
 set halo 1.0                   ;# um kept free around each macro
 set flush 0.1                  ;# um, macros snap to the M4 tracks
 set chain_count 16
