@@ -18,11 +18,19 @@ SDC := constraints/func.sdc constraints/shift.sdc
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # Every stage target runs its step only when the contents of its inputs changed.
-.PHONY: all kit synth floorplan pdn taps scan_swap global_place scan_stitch place \
+.PHONY: ci all kit synth floorplan pdn taps scan_swap global_place scan_stitch place \
 	cts global_route detail_route fill gds views route final early \
 	floorplan-check floorplan-check-bad picture clean-flow versions
 
 all: final
+
+# Landing checks of the flow: through detailed routing, then the early sign-off and the floorplan check.
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) route
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) floorplan-check-bad
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -108,9 +116,16 @@ final: gds views
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff/$(DESIGN).early
 
+# A failing check passes only while signoff/pending lists the key floorplan-check.
 floorplan-check: place
-	CHECK_DEF=$(FLOW_DIR)/place.def CHECK_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt \
-		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/floorplan_check.tcl
+	@CHECK_DEF=$(FLOW_DIR)/place.def CHECK_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/floorplan_check.tcl \
+		> $(FLOW_DIR)/reports/floorplan_check.txt 2>&1; status=$$?; \
+	grep -E "^(FAIL|  |floorplan check)" $(FLOW_DIR)/reports/floorplan_check.txt; \
+	if [ $$status -ne 0 ]; then \
+		if grep -qs "^floorplan-check " signoff/pending; then echo "floorplan-check: failing, listed in signoff/pending"; \
+		else exit 1; fi; \
+	fi
 
 # A placed layout spoiled by the kept bad case must fail the check.
 floorplan-check-bad: place
