@@ -177,13 +177,17 @@ module rbp_degree_bank (
     assign write_lane = 8'd1 << u3_index[2:0];
     assign write_full = u3_full;
 
+    // The 64 word-valid flops take a local copy of the reset, so the core
+    // reset tree ends here in one load.
+    reg          valid_rst_n;
+    wire [63:0]  word_written = {63'd0, u3_valid} << u3_index[8:3];
+
     always @(posedge clk) begin
-        if (!rst_n)
-            word_valid <= 64'd0;
-        else if (u0_clear)
-            word_valid <= 64'd0;
-        else if (u3_valid)
-            word_valid[u3_index[8:3]] <= 1'b1;
+        valid_rst_n <= rst_n;
+    end
+
+    always @(posedge clk) begin
+        word_valid <= (word_valid | word_written) & {64{valid_rst_n & ~u0_clear}};
     end
 
     always @(posedge clk) begin
