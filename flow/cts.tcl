@@ -31,8 +31,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -max_slew 45 -sink_clustering_size 24 -apply_ndr none
 
-# Each SRAM clock pin gets a buffer of its own, fed from the parent of the nearest leaf buffer
-# on its tree, so that it sits at the same depth as the registers.
+# Each SRAM clock pin joins the nearest net that clocks registers on its tree, so that it is
+# clocked with them. Nets that feed clock gates are passed over, since they sit higher in the tree.
 proc tree_of {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver ""
@@ -50,14 +50,15 @@ proc pin_centre {iterm} {
 }
 set leaves {}
 foreach net [clock_nets] {
-    if {[is_trunk $net]} continue
+    set registers 0
+    set driver ""
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
-        dict lappend leaves [tree_of $net] [list $inst $x $y]
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr registers }
     }
+    if {!$registers || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    dict lappend leaves [tree_of $net] [list $net $x $y]
 }
 set hooked 0
 foreach entry $macro_clocks {
@@ -70,22 +71,14 @@ foreach entry $macro_clocks {
     set best ""
     set best_distance 1e30
     foreach leaf [dict get $leaves $root] {
-        lassign $leaf inst leaf_x leaf_y
+        lassign $leaf net leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} { set best $inst; set best_distance $distance }
+        if {$distance < $best_distance} { set best $net; set best_distance $distance }
     }
-    set parent [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_[incr hooked]"]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "sram_clock_net_$hooked"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    $iterm connect $best
+    incr hooked
 }
-global_connect
-puts "cts: $hooked SRAM clock pins hung on the register tree"
+puts "cts: $hooked SRAM clock pins hung on register leaf nets"
 
 # TRUNK LAYERS
 # Clock nets above the last buffer level route on M6 and M7 only, at double width and spacing.
