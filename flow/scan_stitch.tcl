@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # CLOCK DOMAINS
-# Follows a clock pin back through gates and buffers to its clock port.
+# Follows a clock pin back through gates and buffers to its clock port. The clock gate that
+# it passes, if any, is left in ::clock_gate.
 proc clock_root {net} {
+    set ::clock_gate ""
     for {set depth 0} {$depth < 16} {incr depth} {
         foreach term [$net getBTerms] { return [$term getName] }
         set driver ""
@@ -19,6 +21,7 @@ proc clock_root {net} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
+            if {$::clock_gate eq ""} { set ::clock_gate [$inst getName] }
             set net [[$inst findITerm CLK] getNet]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set net [[$inst findITerm A] getNet]
@@ -36,13 +39,15 @@ foreach inst [$block getInsts] {
     set root [clock_root [[$inst findITerm CLK] getNet]]
     require flow-scan-clock [expr {$root in {core_clk hclk}}] "[$inst getName] has no clock port ($root)"
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $root $x $y [string match *sync_stage* [$inst getName]]]
+    lappend flops [list $inst $root $x $y [string match *sync_stage* [$inst getName]] $::clock_gate]
 }
 set count [llength $flops]
 puts "scan: $count scan flops"
 
 # CHAIN ORDER
 # The core flops are cut into strips by x, one chain a strip, each run north and south in turn.
+# Within a strip the flops behind one clock gate stay together, because gated and free branches
+# of the tree arrive apart and every change between them costs hold buffers.
 # A strip's hclk flops go in the middle of its chain, between two lockup latches.
 set by_x [lsort -integer -index 2 $flops]
 set chains {}
@@ -52,6 +57,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set strip [lrange $by_x $first $last]
     set order [expr {$chain % 2 ? "-decreasing" : "-increasing"}]
     set strip [lsort -integer $order -index 3 $strip]
+    set strip [lsort -index 5 $strip]
     set core [lsearch -all -inline -index 1 -exact $strip core_clk]
     set other [lsearch -all -inline -index 1 -exact $strip hclk]
     set half [expr {[llength $core] / 2}]
