@@ -103,6 +103,9 @@ package rbp_reference_model;
     bit         last[$];
     int         drops;
     rbp_plan_t  plan;
+    bit [511:0] inputs[$];
+    int         degree[$];        // row * SLOTS + slot, 0 for a null or dropped record
+    int         window_rows;
   endclass
 
   function automatic rbp_tile_expectation expect_tile(bit [511:0] beats[$], rbp_cfg_t cfg, int sort_window);
@@ -138,6 +141,14 @@ package rbp_reference_model;
       end
     end
     result.plan = make_plan(counts, int'(cfg.tile_size));
+    result.inputs = beats;
+    result.window_rows = window_rows;
+    for (int r = 0; r < rows; r++)
+      for (int s = 0; s < SLOTS; s++) begin
+        int degree;
+        degree = kept[r][s] ? degree_count[s][beats[r][64*s + 3 +: 9]] : 0;
+        result.degree.push_back(degree > 255 ? 255 : degree);
+      end
 
     // windows
     for (int first = 0; first < rows; first += window_rows) begin
@@ -290,9 +301,14 @@ package rbp_reference_model;
         if (first.last[position] != last)
           text = {text, $sformatf("\n    tlast expected %0d seen %0d", first.last[position], last)};
         for (int s = 0; s < SLOTS; s++)
-          if (first.data[position][64*s +: 64] != data[64*s +: 64])
-            text = {text, $sformatf("\n    slot %0d expected %016h seen %016h", s,
+          if (first.data[position][64*s +: 64] != data[64*s +: 64]) begin
+            int start;
+            text = {text, $sformatf("\n    slot %0d expected %016h seen %016h, window input (row record degree):", s,
                                     first.data[position][64*s +: 64], data[64*s +: 64])};
+            start = position - position % first.window_rows;
+            for (int r = start; r < start + first.window_rows && r < tile.beats; r++)
+              text = {text, $sformatf(" %0d %016h %0d", r, first.inputs[r][64*s +: 64], first.degree[r * SLOTS + s])};
+          end
       end
 
       // after a mismatch the rest of the tile is only counted
@@ -300,12 +316,12 @@ package rbp_reference_model;
         tile_failed = 1;
       end else if (!tile_failed) begin
         tile.options = kept_options;
-        if (position == 0) last_plan = plan_word(kept_options[0].plan);
       end
+      if (position == 0) last_plan = plan_word(tile.options[0].plan);
 
       position++;
       if (last || position == tile.beats) begin
-        if (!tile_failed) drop_count += tile.options[0].drops;
+        drop_count += tile.options[0].drops;
         tile_count++;
         expected.pop_front();
         position = 0;

@@ -4,7 +4,7 @@ module forestay_rbp_tb;
 
   import rbp_reference_model::*;
 
-  localparam int  SORT_WINDOW = 32;              // the design's default
+  localparam int  SORT_WINDOW = 16;              // the design's default
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_PHASE = 0.8173;           // keeps the two clocks from lining up
   localparam int  LATENCY_BOUND = 48;
@@ -396,6 +396,8 @@ module forestay_rbp_tb;
         string text;
         beats_out++;
         last_progress_cycle = core_cycle;
+        if (debug && $realtime >= trace_from && $realtime <= trace_to)
+          $display("trace out t=%0.3f user %h last %b data %h", $realtime, m_axis_tuser[1:0], m_axis_tlast, m_axis_tdata);
         front_beats = (model.expected.size() > 0) ? model.expected[0].beats : 0;
         check_output_beat(m_axis_tdata, m_axis_tuser);
         if (sink_mode == SINK_STALLS && stall_left == 0 && stall_trigger_delay < 0) begin
@@ -988,7 +990,7 @@ module forestay_rbp_tb;
       beats.push_back(beat);
     end
     cfg = RESET_CFG;
-    result = expect_tile(beats, cfg, SORT_WINDOW);
+    result = expect_tile(beats, cfg, 32);
     if (result.data[0][63:0] != records[2] || result.data[1][63:0] != records[0] ||
         result.data[2][63:0] != records[1] || result.data[3][63:0] != 0)
       fail("reference model ranks the hand-worked window wrongly");
