@@ -30,3 +30,20 @@ sta::redirect_file_end
 
 puts [format "stage %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells, %.1f um2 of cells" \
     $stage [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns] $cells $cell_area]
+
+# UNCONSTRAINED ENDPOINTS
+# check_setup prints nothing on a fully constrained design.
+sta::redirect_string_begin
+check_setup -verbose
+set unconstrained [string trim [sta::redirect_string_end]]
+if {$unconstrained ne ""} { puts $unconstrained }
+require flow-$stage-constrained [expr {$unconstrained eq ""}] "check_setup reports unconstrained or unclocked paths"
+
+# SUPPLY PINS
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
+    }
+}
+require flow-$stage-supply [expr {$floating == 0}] "$floating supply pins unconnected"

@@ -46,4 +46,10 @@ foreach row [$block getRows] {
 puts "taps: $added added in narrow rows"
 global_connect
 
+# SUPPLY CHECK
+source $kit/setRC.tcl
+foreach net {VDD VSS} {
+    require flow-grid-$net [check_power_grid -net $net] "$net grid has unconnected shapes or pins"
+}
+
 save_stage taps
