@@ -40,8 +40,13 @@ set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Every Vt flavour needs fillers of its own implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 set hold_buffer BUFx2_ASAP7_75t_R
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_chains 16
