@@ -15,7 +15,6 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = lefs
 config.read_lef_with_def = False
-config.dbu = 0.001
 # Cells come in as empty placeholders that the cell GDS fills.
 config.macro_resolution_mode = 1
 

@@ -11,7 +11,6 @@ technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = lefs
-config.dbu = 0.001
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
