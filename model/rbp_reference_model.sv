@@ -279,6 +279,7 @@ package rbp_reference_model;
       rbp_tile_candidates tile;
       rbp_tile_expectation first;
       rbp_tile_expectation kept_options[$];
+      rbp_tile_expectation data_options[$];
       string text;
 
       if (expected.size() == 0)
@@ -288,8 +289,10 @@ package rbp_reference_model;
       foreach (tile.options[i]) begin
         rbp_tile_expectation option;
         option = tile.options[i];
-        if (option.data[position] == data && option.user[position] == user && option.last[position] == last)
-          kept_options.push_back(option);
+        if (option.data[position] == data && option.last[position] == last) begin
+          if (option.user[position] == user) kept_options.push_back(option);
+          else data_options.push_back(option);
+        end
       end
 
       text = "";
@@ -311,10 +314,12 @@ package rbp_reference_model;
           end
       end
 
-      // after a mismatch the rest of the tile is only counted
+      // After a mismatch the records alone still narrow the configurations,
+      // so that the drop count follows the one the tile used.
       if (kept_options.size() == 0) begin
         tile_failed = 1;
-      end else if (!tile_failed) begin
+        if (data_options.size() > 0) tile.options = data_options;
+      end else begin
         tile.options = kept_options;
       end
       if (position == 0) last_plan = plan_word(tile.options[0].plan);

@@ -87,6 +87,7 @@ module forestay_rbp_tb;
   int           seed = 1;
   real          core_period = 0.7407;
   int           errors = 0;
+  int           error_limit = 10;
   bit           debug = 0;
   real          trace_from = 0;
   real          trace_to = 0;
@@ -116,7 +117,7 @@ module forestay_rbp_tb;
   function automatic void fail(string text);
     errors++;
     $display("BENCH FAIL t=%0.3f ns test=%s: %s", $realtime, test_name, text);
-    if (errors >= 10) $fatal(1, "BENCH FAIL: too many errors");
+    if (errors >= error_limit) $fatal(1, "BENCH FAIL: too many errors");
   endfunction
 
   // CLOCKS
@@ -1533,6 +1534,7 @@ module forestay_rbp_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("limit_ns=%d", limit_ns));
     debug = $test$plusargs("debug");
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("trace_from=%f", trace_from));
     void'($value$plusargs("trace_to=%f", trace_to));
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
