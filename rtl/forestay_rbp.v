@@ -154,7 +154,12 @@ module forestay_rbp #(
     wire [511:0] row_records;
     wire         row_first;
     wire         row_last;
-    wire [11:0]  row_tile_size;
+    wire         beat_checked;
+    wire         beat_checked_first;
+    wire         beat_checked_last;
+    wire [7:0]   beat_checked_keep;
+    wire [39:0]  beat_checked_offsets;
+    wire [11:0]  beat_checked_size;
     wire         row_read;
     wire         read_done;
     wire         read_done_half;
@@ -186,21 +191,24 @@ module forestay_rbp #(
         .row_records     (row_records),
         .row_first       (row_first),
         .row_last        (row_last),
-        .row_tile_size   (row_tile_size),
+        .beat_checked         (beat_checked),
+        .beat_checked_first   (beat_checked_first),
+        .beat_checked_last    (beat_checked_last),
+        .beat_checked_keep    (beat_checked_keep),
+        .beat_checked_offsets (beat_checked_offsets),
+        .beat_checked_size    (beat_checked_size),
         .drop_add        (drop_add),
         .overlong_event  (overlong_event)
     );
 
     // ROW FIELDS
     wire [7:0]   row_keep;
-    wire [39:0]  row_offsets;
     wire [71:0]  row_index;
 
     genvar slot;
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : g_row
             assign row_keep[slot] = row_records[64*slot+63];
-            assign row_offsets[5*slot+4:5*slot] = row_records[64*slot+62:64*slot+58];
             assign row_index[9*slot+8:9*slot] = row_records[64*slot+11:64*slot+3];
         end
     endgenerate
@@ -237,12 +245,12 @@ module forestay_rbp #(
     rbp_offset_histogram u_offset_histogram (
         .clk           (core_clk),
         .rst_n         (rst_n),
-        .row_write     (row_write),
-        .row_first     (row_first),
-        .row_last      (row_last),
-        .row_keep      (row_keep),
-        .row_offsets   (row_offsets),
-        .row_tile_size (row_tile_size),
+        .row_write     (beat_checked),
+        .row_first     (beat_checked_first),
+        .row_last      (beat_checked_last),
+        .row_keep      (beat_checked_keep),
+        .row_offsets   (beat_checked_offsets),
+        .row_tile_size (beat_checked_size),
         .counts_valid  (counts_valid),
         .counts        (counts),
         .tile_size     (counts_tile_size)
@@ -348,21 +356,30 @@ module forestay_rbp #(
     );
 
     // STATUS EVENTS
-    // Port events are registered before they reach the 32-bit counters.
+    // Events are registered before they reach the 32-bit counters.
     reg          in_stall_event;
     reg          out_stall_event;
     reg          tile_done_event;
+    reg          plan_event;
+    reg  [29:0]  plan_summary;
 
     always @(posedge core_clk) begin
         if (!rst_n) begin
             in_stall_event <= 1'b0;
             out_stall_event <= 1'b0;
             tile_done_event <= 1'b0;
+            plan_event <= 1'b0;
         end else begin
             in_stall_event <= s_axis_tvalid & ~s_axis_tready;
             out_stall_event <= m_axis_tvalid & ~m_axis_tready;
             tile_done_event <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
+            plan_event <= plan_taken;
         end
+    end
+
+    always @(posedge core_clk) begin
+        if (plan_taken)
+            plan_summary <= plan_data[29:0];
     end
 
     rbp_status_counters u_status_counters (
@@ -373,8 +390,8 @@ module forestay_rbp #(
         .in_stall_event  (in_stall_event),
         .out_stall_event (out_stall_event),
         .tile_done_event (tile_done_event),
-        .plan_event      (plan_taken),
-        .plan_summary    (plan_data[29:0]),
+        .plan_event      (plan_event),
+        .plan_summary    (plan_summary),
         .status_live     (status_live)
     );
 

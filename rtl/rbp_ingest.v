@@ -31,7 +31,14 @@ module rbp_ingest #(
     output reg  [511:0] row_records,    // checked, dropped and null records as zero
     output reg          row_first,
     output reg          row_last,
-    output reg  [11:0]  row_tile_size,
+
+    // checked beat, to the offset histogram
+    output wire         beat_checked,
+    output wire         beat_checked_first,
+    output wire         beat_checked_last,
+    output wire [7:0]   beat_checked_keep,
+    output wire [39:0]  beat_checked_offsets,
+    output wire [11:0]  beat_checked_size,
 
     // events
     output reg  [3:0]   drop_add,
@@ -149,8 +156,17 @@ module rbp_ingest #(
             assign head_keep[slot] = record[63] & offset_ok & slot_ok;
             assign head_drop[slot] = record[63] & ~head_keep[slot];
             assign head_checked[64*slot+63:64*slot] = record & {64{head_keep[slot]}};
+            assign beat_checked_offsets[5*slot+4:5*slot] = offset;
         end
     endgenerate
+
+    // The histogram counts a beat as it enters the row register, one cycle
+    // ahead of the row write, so that the plan is ready sooner.
+    assign beat_checked = pop;
+    assign beat_checked_first = queue_first[0];
+    assign beat_checked_last = queue_last[0];
+    assign beat_checked_keep = head_keep;
+    assign beat_checked_size = queue_size[0];
 
     // CHECKED ROW
     reg  [7:0]   row_drop;
@@ -176,7 +192,6 @@ module rbp_ingest #(
             row_drop <= head_drop;
             row_first <= queue_first[0];
             row_last <= queue_last[0];
-            row_tile_size <= queue_size[0];
             row_half <= half_next;
             row_address <= queue_first[0] ? 8'd0 : row_address + 8'd1;
         end
@@ -187,30 +202,37 @@ module rbp_ingest #(
     // been read, and until that half's last row write is three cycles old so
     // that its degree updates have left the forwarding window.
     reg  [1:0]   half_busy;
-    reg  [2:0]   recent_a;
-    reg  [2:0]   recent_b;
+    reg  [1:0]   recent_a;
+    reg  [1:0]   recent_b;
+    reg  [1:0]   half_free;             // registered, to keep the queue shift short
 
-    wire         half_free = row_half ? (~half_busy[1] & ~(|recent_b)) : (~half_busy[0] & ~(|recent_a));
+    assign row_write = check_valid & (~row_first | half_free[row_half]);
 
-    assign row_write = check_valid & (~row_first | half_free);
+    wire [1:0]   busy_next;
+    wire [2:0]   recent_a_next = {recent_a[1:0], row_write & ~row_half};
+    wire [2:0]   recent_b_next = {recent_b[1:0], row_write & row_half};
+
+    assign busy_next[0] = (half_busy[0] | (row_write & row_first & ~row_half)) & ~(read_done & ~read_done_half);
+    assign busy_next[1] = (half_busy[1] | (row_write & row_first & row_half)) & ~(read_done & read_done_half);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             half_busy <= 2'd0;
-            recent_a <= 3'd0;
-            recent_b <= 3'd0;
+            recent_a <= 2'd0;
+            recent_b <= 2'd0;
+            half_free <= 2'd0;
         end else begin
-            if (row_write & row_first & ~row_half)
-                half_busy[0] <= 1'b1;
-            else if (read_done & ~read_done_half)
-                half_busy[0] <= 1'b0;
-            if (row_write & row_first & row_half)
-                half_busy[1] <= 1'b1;
-            else if (read_done & read_done_half)
-                half_busy[1] <= 1'b0;
-            recent_a <= {recent_a[1:0], row_write & ~row_half};
-            recent_b <= {recent_b[1:0], row_write & row_half};
+            half_busy <= busy_next;
+            recent_a <= recent_a_next[1:0];
+            recent_b <= recent_b_next[1:0];
+            half_free[0] <= ~busy_next[0] & ~(|recent_a_next);
+            half_free[1] <= ~busy_next[1] & ~(|recent_b_next);
         end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!(row_write & row_first & (read_done & (read_done_half == row_half))));
     end
 
     // UNREAD ROWS AND LAST-BEAT HOLD
@@ -225,9 +247,10 @@ module rbp_ingest #(
     reg          plan_pending;
     reg          ended;                 // a last beat was accepted in the previous cycle
     reg  [8:0]   ended_rows;
+    reg          plan_seen;             // plan_taken, registered
 
     wire         over_hold = row_read ? (unread_rows > HOLD_LIMIT_READ) : (unread_rows > HOLD_LIMIT);
-    wire         hold_base = ended | (plan_pending & ~plan_taken) | over_hold;
+    wire         hold_base = ended | (plan_pending & ~plan_seen) | over_hold;
     wire         hold_next = accept_last | hold_base;
 
     always @(posedge clk) begin
@@ -238,9 +261,10 @@ module rbp_ingest #(
             ended <= 1'b0;
         end else begin
             unread_rows <= unread_rows - {8'd0, row_read} + (ended ? ended_rows : 9'd0);
-            plan_pending <= accept_last | (plan_pending & ~plan_taken);
+            plan_pending <= accept_last | (plan_pending & ~plan_seen);
             hold_last <= hold_next;
             ended <= accept_last;
+            plan_seen <= plan_taken;
         end
     end
 

@@ -8,31 +8,29 @@ module rbp_offset_histogram (
     input  wire [7:0]   row_keep,
     input  wire [39:0]  row_offsets,    // slot s in bits 5s+4:5s
     input  wire [11:0]  row_tile_size,
-    output reg          counts_valid,
-    output reg  [323:0] counts,         // offset o in bits 12o+11:12o
-    output reg  [11:0]  tile_size
+    output wire         counts_valid,   // the planner registers counts and size
+    output wire [323:0] counts,         // offset o in bits 12o+11:12o
+    output wire [11:0]  tile_size
 );
 
-    // ROW COUNTS
-    // Number of kept records of the row for each offset.
-    reg  [3:0]   row_count [0:26];
+    // ROW HITS
+    // One bit for each offset and slot. They are counted in the next stage,
+    // beside the running sum, to keep the wide fanout of the row register off
+    // the adder tree.
+    reg  [7:0]   row_hit [0:26];
     reg          step_valid;
-    reg          step_first;
+    reg  [26:0]  step_first;            // one copy for each offset
     reg          step_last;
     reg  [11:0]  step_size;
 
     genvar offset;
     generate
         for (offset = 0; offset < 27; offset = offset + 1) begin : g_row
-            wire [7:0] hit;
             genvar slot;
             for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
-                assign hit[slot] = row_keep[slot] & (row_offsets[5*slot+4:5*slot] == offset);
-            end
-
-            always @(posedge clk) begin
-                row_count[offset] <= {3'd0, hit[0]} + {3'd0, hit[1]} + {3'd0, hit[2]} + {3'd0, hit[3]} +
-                                     {3'd0, hit[4]} + {3'd0, hit[5]} + {3'd0, hit[6]} + {3'd0, hit[7]};
+                always @(posedge clk) begin
+                    row_hit[offset][slot] <= row_keep[slot] & (row_offsets[5*slot+4:5*slot] == offset);
+                end
             end
         end
     endgenerate
@@ -45,40 +43,35 @@ module rbp_offset_histogram (
     end
 
     always @(posedge clk) begin
-        step_first <= row_first;
+        step_first <= {27{row_first}};
         step_last <= row_last;
         step_size <= row_tile_size;
     end
 
     // TILE COUNTS
-    // The running counts restart at a tile's first row, and the totals are
-    // copied out at its last row, so the next tile can start at once.
+    // The running counts restart at a tile's first row. At its last row the
+    // totals go to the planner in the same cycle, so the next tile can start
+    // at once.
     reg  [11:0]  running [0:26];
 
     generate
         for (offset = 0; offset < 27; offset = offset + 1) begin : g_tile
-            wire [11:0] base = step_first ? 12'd0 : running[offset];
-            wire [11:0] total = base + {8'd0, row_count[offset]};
+            wire [7:0]  hit = row_hit[offset];
+            wire [3:0]  row_count = {3'd0, hit[0]} + {3'd0, hit[1]} + {3'd0, hit[2]} + {3'd0, hit[3]} +
+                                    {3'd0, hit[4]} + {3'd0, hit[5]} + {3'd0, hit[6]} + {3'd0, hit[7]};
+            wire [11:0] base = step_first[offset] ? 12'd0 : running[offset];
+            wire [11:0] total = base + {8'd0, row_count};
 
             always @(posedge clk) begin
                 if (step_valid)
                     running[offset] <= total;
-                if (step_valid & step_last)
-                    counts[12*offset+11:12*offset] <= total;
             end
+
+            assign counts[12*offset+11:12*offset] = total;
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (!rst_n)
-            counts_valid <= 1'b0;
-        else
-            counts_valid <= step_valid & step_last;
-    end
-
-    always @(posedge clk) begin
-        if (step_valid & step_last)
-            tile_size <= step_size;
-    end
+    assign counts_valid = step_valid & step_last;
+    assign tile_size = step_size;
 
 endmodule
