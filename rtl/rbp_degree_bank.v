@@ -54,7 +54,7 @@ module rbp_degree_bank (
     // reads the tile's first row, so lookups of the previous tile that read
     // one cycle earlier still see their own words.
     reg  [63:0]  word_valid;
-    wire         op_word_valid = ~u0_clear & word_valid[op_word];
+    wire         op_word_valid = ~u0_clear & word_valid[u0_index[8:3]];
 
     // Matches against the three older operations in flight. They become the
     // forwarding sources one stage later for a lookup, two for an update.
