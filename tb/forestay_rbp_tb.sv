@@ -25,7 +25,7 @@ module forestay_rbp_tb;
 
   // PORTS
   logic         core_clk = 0;
-  logic         core_rst_n = 0;
+  logic         core_rst_n = 1;
   logic [511:0] s_axis_tdata = '0;
   logic         s_axis_tvalid = 0;
   logic         s_axis_tready;
@@ -111,6 +111,17 @@ module forestay_rbp_tb;
 
   function automatic bit chance(int percent);
     return random_range(0, 99) < percent;
+  endfunction
+
+  // The sink draws from its own sequence, so that the stream does not depend on
+  // the order in which a simulator runs the two drivers.
+  bit [63:0] sink_random_state = 64'hD1B5_4A32_D192_ED03;
+
+  function automatic int sink_random(int range);
+    sink_random_state ^= sink_random_state << 13;
+    sink_random_state ^= sink_random_state >> 7;
+    sink_random_state ^= sink_random_state << 17;
+    return int'(sink_random_state[47:16] % range);
   endfunction
 
   // FAILURES
@@ -259,7 +270,7 @@ module forestay_rbp_tb;
     bit ready;
     case (sink_mode)
       SINK_READY: ready = 1;
-      SINK_RANDOM: ready = chance(sink_ready_percent);
+      SINK_RANDOM: ready = sink_random(100) < sink_ready_percent;
       SINK_TOGGLE: ready = !m_axis_tready;
       SINK_HOLD: ready = 0;
       default: begin
@@ -269,7 +280,7 @@ module forestay_rbp_tb;
         end else if (stall_trigger_delay > 0) begin
           stall_trigger_delay--;
         end
-        if (stall_left == 0 && random_range(0, 999) < sink_stall_per_mille) stall_left = sink_stall_length;
+        if (stall_left == 0 && sink_random(1000) < sink_stall_per_mille) stall_left = sink_stall_length;
         ready = (stall_left == 0);
         if (stall_left > 0) stall_left--;
       end
@@ -402,8 +413,8 @@ module forestay_rbp_tb;
         front_beats = (model.expected.size() > 0) ? model.expected[0].beats : 0;
         check_output_beat(m_axis_tdata, m_axis_tuser);
         if (sink_mode == SINK_STALLS && stall_left == 0 && stall_trigger_delay < 0) begin
-          if (m_axis_tlast) stall_trigger_delay = random_range(0, 6);
-          else if (m_axis_tuser[0] && chance(50)) stall_trigger_delay = random_range(2, 20);
+          if (m_axis_tlast) stall_trigger_delay = sink_random(7);
+          else if (m_axis_tuser[0] && sink_random(2) == 0) stall_trigger_delay = 2 + sink_random(19);
         end
 
         if (m_axis_tuser[0]) begin
@@ -732,20 +743,33 @@ module forestay_rbp_tb;
   endtask
 
   // STIMULUS
+  // Each draw is a statement of its own, because simulators order function arguments differently.
   function automatic bit [63:0] random_record(int slot, int group_span);
     int group;
     int upper;
+    int offset;
+    int in_index;
     group = random_range(0, group_span - 1);
     upper = random_range(0, 131071);
-    return make_record(1, random_range(0, 26), int'(random_word() & 32'h1FFF_FFFF),
-                       (upper << 12) | (group << 3) | slot);
+    offset = random_range(0, 26);
+    in_index = int'(random_word() & 32'h1FFF_FFFF);
+    return make_record(1, offset, in_index, (upper << 12) | (group << 3) | slot);
   endfunction
 
   function automatic bit [511:0] random_beat(int valid_percent, int group_span);
     bit [511:0] beat;
     for (int s = 0; s < SLOTS; s++) begin
-      if (chance(valid_percent)) beat[64*s +: 64] = random_record(s, group_span);
-      else beat[64*s +: 64] = {1'b0, 63'(random_word() % 4 == 0 ? 0 : {random_word(), random_word()})};
+      if (chance(valid_percent)) begin
+        beat[64*s +: 64] = random_record(s, group_span);
+      end else if (random_word() % 4 == 0) begin
+        beat[64*s +: 64] = '0;
+      end else begin
+        bit [31:0] high;
+        bit [31:0] low;
+        high = random_word();
+        low = random_word();
+        beat[64*s +: 64] = {1'b0, high[30:0], low};
+      end
     end
     return beat;
   endfunction
@@ -864,7 +888,10 @@ module forestay_rbp_tb;
   endtask
 
   // INITIAL RESET
+  // core_rst_n starts high and falls at once, so that asynchronously reset flops
+  // see an edge from whatever state they start in.
   task automatic initial_reset();
+    #(0.05);
     core_rst_n = 0;
     hresetn = 0;
     wait_cycles(24);
@@ -967,7 +994,9 @@ module forestay_rbp_tb;
   endfunction
 
   function automatic bit [63:0] kept_record(int slot, int offset, int group, int upper = 0);
-    return make_record(1, offset, random_range(0, 1 << 20), (upper << 12) | (group << 3) | slot);
+    int in_index;
+    in_index = random_range(0, 1 << 20);
+    return make_record(1, offset, in_index, (upper << 12) | (group << 3) | slot);
   endfunction
 
   // A tile small enough to rank by hand.
@@ -1030,7 +1059,11 @@ module forestay_rbp_tb;
     // nulls in the middle of windows in several banks
     beats.delete();
     for (int r = 0; r < 12; r++) begin
-      for (int s = 0; s < SLOTS; s++) records[s] = kept_record(s, random_range(0, 26) % 5, random_range(0, 3));
+      for (int s = 0; s < SLOTS; s++) begin
+        int offset;
+        offset = random_range(0, 26) % 5;
+        records[s] = kept_record(s, offset, random_range(0, 3));
+      end
       if (r == 1 || r == 5 || r == 6 || r == 10) begin
         records[0] = 0;
         records[3] = {1'b0, 63'h1234_5678_9ABC};
@@ -1088,13 +1121,23 @@ module forestay_rbp_tb;
     beats[33][64*3 +: 64] = make_record(1, 4, 33, (17 << 6) | (3 << 3) | 3);
     for (int r = 0; r < 64; r++)
       for (int s = 4; s < SLOTS; s++)
-        beats[r][64*s +: 64] = kept_record(s, random_range(0, 26) % 5, random_range(0, 7), random_range(0, 3));
+        begin
+          int offset;
+          int group;
+          offset = random_range(0, 26) % 5;
+          group = random_range(0, 7);
+          beats[r][64*s +: 64] = kept_record(s, offset, group, random_range(0, 3));
+        end
     push_tile(beats);
 
     // counters past 255
     beats.delete();
     for (int r = 0; r < TILE_BEATS; r++) begin
-      for (int s = 0; s < SLOTS; s++) records[s] = kept_record(s, random_range(0, 26) % 4, random_range(0, 63));
+      for (int s = 0; s < SLOTS; s++) begin
+        int offset;
+        offset = random_range(0, 26) % 4;
+        records[s] = kept_record(s, offset, random_range(0, 63));
+      end
       records[4] = kept_record(4, 1, 40, random_range(0, 100));
       records[5] = kept_record(5, 2, (r == 2) ? 41 : 40);
       records[6] = kept_record(6, 3, (r % 9 == 4) ? 12 : 13);
@@ -1538,6 +1581,7 @@ module forestay_rbp_tb;
     void'($value$plusargs("trace_from=%f", trace_from));
     void'($value$plusargs("trace_to=%f", trace_to));
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    sink_random_state = sink_random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     model = new(SORT_WINDOW);
     $display("forestay_rbp_tb: test %s seed %0d core period %0.4f ns", test_name, seed, core_period);
 
