@@ -1,0 +1,163 @@
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+
+ifndef SIM_TOOL
+include tools/tools.mk
+endif
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR ?= build/flow
+KIT_DIR ?= build/kit
+CHECKS_DIR ?= build/checks
+CHECK_REPORTS := $(CHECKS_DIR)/reports
+CHECK_THREADS ?= 4
+OPENROAD ?= openroad
+PYTHON ?= python3
+SIMULATE ?= $(SIM_TOOL) sim --threads $(CHECK_THREADS)
+export PLATFORM_DIR KIT_DIR
+
+CHECK_RUN := checks/run.sh
+CHECK_EXPECT_FAIL := checks/expect_fail.sh
+CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
+CASES := tests/cases/checks
+
+# LAYOUT TO READ
+# The newest DEF of the placed stages, so a stale one from an earlier run is passed over.
+newest = $(firstword $(if $(wildcard $(1)),$(shell ls -t $(wildcard $(1)))))
+PLACED_DEFS := $(foreach stage,final detail_route global_route cts place,$(FLOW_DIR)/$(stage).def)
+ROUTED_DEFS := $(foreach stage,final detail_route,$(FLOW_DIR)/$(stage).def)
+CHECK_DEF ?= $(call newest,$(PLACED_DEFS))
+ROUTED_DEF ?= $(or $(call newest,$(ROUTED_DEFS)),$(CHECK_DEF))
+FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan.def
+SCAN_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.txt
+SYNTH_NETLIST ?= $(FLOW_DIR)/synth.v
+CHECK_STAGE = $(basename $(notdir $(CHECK_DEF)))
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_MODELS := models/fakeram_256x128.v models/fakeregfile_64x64.v
+CELL_LIBS = $(wildcard $(KIT_DIR)/lib/TT/*.lib)
+CELL_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+.PHONY: checks checks-bad check-scan-shift check-xprop check-figures check-clock-layers \
+	check-transition check-clock-skew check-layout-input \
+	check-scan-shift-bad check-xprop-bad check-figures-bad check-clock-layers-bad \
+	check-transition-bad check-clock-skew-bad
+
+CHECK_TARGETS := check-scan-shift check-xprop check-figures check-clock-layers check-transition check-clock-skew
+
+# Every check runs, and the target fails at the end if any of them failed.
+checks:
+	@failed=""; for target in $(CHECK_TARGETS); do \
+		$(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; echo "checks: PASS"
+
+checks-bad:
+	@failed=""; for target in $(addsuffix -bad,$(CHECK_TARGETS)); do \
+		$(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-bad: FAIL:$$failed"; exit 1; fi; echo "checks-bad: PASS"
+
+check-layout-input:
+	@test -n "$(CHECK_DEF)" || { echo "no placed layout in $(FLOW_DIR)" >&2; exit 1; }
+	@test -f "$(CHECK_DEF)" || { echo "missing $(CHECK_DEF)" >&2; exit 1; }
+	@echo "layout: $(CHECK_DEF)"
+
+# NETLISTS AND CELL MODELS
+$(CHECKS_DIR)/netlist/%.v: $(FLOW_DIR)/%.def checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_DEF=$< CHECK_NETLIST=$@ $(CHECK_OPENROAD) checks/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; rm -f $@; exit 1; }
+
+$(CHECKS_DIR)/netlist/%_cells.v: $(CHECKS_DIR)/netlist/%.v checks/cell_models.py
+	$(PYTHON) checks/cell_models.py --netlist $< --liberty $(CELL_LIBS) --defined $(MACRO_MODELS) -o $@
+
+# SCAN SHIFT
+check-scan-shift: check-layout-input
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) CHECK_DEF=$(CHECK_DEF) \
+		$(CHECKS_DIR)/netlist/$(CHECK_STAGE).v $(CHECKS_DIR)/netlist/$(CHECK_STAGE)_cells.v
+	@$(CHECK_RUN) $(CHECKS_DIR)/scan_shift/$(CHECK_STAGE)/scan_shift.log \
+		$(PYTHON) checks/scan_shift.py --netlist $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v --chains $(SCAN_CHAINS) \
+		--models $(CHECKS_DIR)/netlist/$(CHECK_STAGE)_cells.v $(MACRO_MODELS) \
+		--work $(CHECKS_DIR)/scan_shift/$(CHECK_STAGE) --simulate "$(SIMULATE)"
+
+check-scan-shift-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/scan_shift
+	$(PYTHON) checks/cell_models.py --netlist $(CASES)/scan_broken.v --liberty $(CELL_LIBS) \
+		-o $(CHECKS_DIR)/bad/scan_shift/cells.v
+	@$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/scan_shift.log scan_chain_1_length \
+		$(PYTHON) checks/scan_shift.py --netlist $(CASES)/scan_broken.v --chains $(CASES)/scan_broken_chains.txt \
+		--models $(CHECKS_DIR)/bad/scan_shift/cells.v --top scan_block --count 2 --clocks clock \
+		--work $(CHECKS_DIR)/bad/scan_shift --simulate "$(SIMULATE)"
+
+# X-PROPAGATION
+# The RTL and the synthesized netlist, each from every register at X.
+check-xprop:
+	@mkdir -p $(CHECKS_DIR)/xprop/rtl $(CHECKS_DIR)/xprop/synth
+	@$(PYTHON) checks/cell_models.py --cells ICGx1_ASAP7_75t_R --liberty $(CELL_LIBS) -o $(CHECKS_DIR)/xprop/rtl/cells.v
+	@printf "%s\n" $(abspath $(RTL_FILES) $(MACRO_MODELS) $(CHECKS_DIR)/xprop/rtl/cells.v checks/xprop_tb.sv) \
+		> $(CHECKS_DIR)/xprop/rtl/files.f
+	@cd $(CHECKS_DIR)/xprop/rtl && $(abspath $(CHECK_RUN)) xprop_rtl.log $(SIMULATE) -f files.f --top xprop_tb
+	@test -f $(SYNTH_NETLIST) || { echo "missing $(SYNTH_NETLIST)" >&2; exit 1; }
+	@$(PYTHON) checks/cell_models.py --netlist $(SYNTH_NETLIST) --liberty $(CELL_LIBS) --defined $(MACRO_MODELS) \
+		-o $(CHECKS_DIR)/xprop/synth/cells.v
+	@printf "%s\n" $(abspath $(CHECKS_DIR)/xprop/synth/cells.v $(SYNTH_NETLIST) $(MACRO_MODELS) checks/xprop_tb.sv) \
+		> $(CHECKS_DIR)/xprop/synth/files.f
+	@cd $(CHECKS_DIR)/xprop/synth && $(abspath $(CHECK_RUN)) xprop_synth.log $(SIMULATE) -f files.f --top xprop_tb
+
+check-xprop-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/xprop
+	@printf "%s\n" $(abspath $(CASES)/xprop_unreset.v checks/xprop_tb.sv) > $(CHECKS_DIR)/bad/xprop/files.f
+	@cd $(CHECKS_DIR)/bad/xprop && $(abspath $(CHECK_EXPECT_FAIL)) xprop.log xprop_m_axis_tvalid_unknown \
+		$(SIMULATE) -f files.f --top xprop_tb
+
+# FIGURES
+check-figures: check-layout-input
+	@status=0; \
+	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) $(CHECK_REPORTS)/cell_count.log $(CHECK_OPENROAD) checks/cell_count.tcl || status=1; \
+	CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK_RUN) $(CHECK_REPORTS)/outline_floorplan.log $(CHECK_OPENROAD) checks/outline.tcl || status=1; \
+	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) $(CHECK_REPORTS)/outline.log $(CHECK_OPENROAD) checks/outline.tcl || status=1; \
+	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) $(CHECK_REPORTS)/slvt_share.log $(CHECK_OPENROAD) checks/slvt_share.tcl || status=1; \
+	exit $$status
+
+# Each bad case edits the layout in memory before the check reads it.
+check-figures-bad: check-layout-input
+	@status=0; \
+	CHECK_DEF=$(CHECK_DEF) CHECK_EDIT=$(CASES)/too_many_cells.tcl $(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/cell_count.log \
+		placed_cells $(CHECK_OPENROAD) checks/cell_count.tcl || status=1; \
+	CHECK_DEF=$(CASES)/outline_square.def $(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/outline.log \
+		die_aspect $(CHECK_OPENROAD) checks/outline.tcl || status=1; \
+	CHECK_DEF=$(CHECK_DEF) CHECK_EDIT=$(CASES)/all_slvt.tcl $(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/slvt_share.log \
+		slvt_share_pct $(CHECK_OPENROAD) checks/slvt_share.tcl || status=1; \
+	exit $$status
+
+# CLOCK TRUNK LAYERS
+check-clock-layers:
+	@test -n "$(ROUTED_DEF)" || { echo "no layout in $(FLOW_DIR)" >&2; exit 1; }
+	@$(CHECK_RUN) $(CHECK_REPORTS)/clock_layers.log $(PYTHON) checks/clock_layers.py --def $(ROUTED_DEF) \
+		--lef $(CELL_LEFS) --report $(CHECK_REPORTS)/clock_layers.rpt
+
+check-clock-layers-bad:
+	@$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/clock_layers.log clock_trunk_nets_off_layers \
+		$(PYTHON) checks/clock_layers.py --def $(CASES)/clock_trunk_on_m4.def \
+		--lef $(CELL_LEFS) --report $(CHECKS_DIR)/bad/clock_layers.rpt
+
+# TRANSITION
+check-transition: check-layout-input
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_REPORT=$(CHECK_REPORTS)/transition.rpt \
+		$(CHECK_RUN) $(CHECK_REPORTS)/transition.log $(CHECK_OPENROAD) checks/transition.tcl
+
+check-transition-bad: check-layout-input
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_EDIT=$(CASES)/weak_clock_driver.tcl \
+		CHECK_REPORT=$(CHECKS_DIR)/bad/transition.rpt \
+		$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/transition.log clock_slew_max_ps $(CHECK_OPENROAD) checks/transition.tcl
+
+# CLOCK SKEW AND INSERTION DELAY
+check-clock-skew: check-layout-input
+	@status=0; for corner in SS TT FF; do \
+		CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=$$corner $(CHECK_RUN) $(CHECK_REPORTS)/clock_skew_$$corner.log \
+			$(CHECK_OPENROAD) checks/clock_skew.tcl || status=1; \
+	done; exit $$status
+
+check-clock-skew-bad: check-layout-input
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_EDIT=$(CASES)/unbalanced_clock.tcl \
+		$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/clock_skew.log core_clk_skew_ps_SS $(CHECK_OPENROAD) checks/clock_skew.tcl
