@@ -371,6 +371,12 @@ module forestay_rbp_tb;
     out_fire = core_rst_n && m_axis_tvalid && m_axis_tready;
 
     if (core_rst_n && monitors_on) begin
+      // unknown values, seen only by four-state simulators
+      if ($isunknown(m_axis_tvalid) || $isunknown(s_axis_tready))
+        fail($sformatf("unknown handshake: m_axis_tvalid %b s_axis_tready %b", m_axis_tvalid, s_axis_tready));
+      else if (m_axis_tvalid && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast}))
+        fail($sformatf("unknown bits in an output beat: tuser %h", m_axis_tuser));
+
       // input side
       if (s_axis_tvalid && !s_axis_tready) begin
         in_stall_all++;
@@ -651,6 +657,8 @@ module forestay_rbp_tb;
       end
       @(posedge hclk);
       if (i > 0) begin
+        if (!ops[i - 1].write && $isunknown(ahb_hrdata) && monitors_on)
+          fail($sformatf("read of %03h returns unknown bits %h", ops[i - 1].addr, ahb_hrdata));
         ops[i - 1].rdata = ahb_hrdata;
         ops[i - 1].data_time = $realtime;
         if (ops[i - 1].taken && ops[i - 1].write && hresetn)
