@@ -236,6 +236,7 @@ module forestay_rbp #(
     wire         counts_valid;
     wire [323:0] counts;
     wire [11:0]  counts_tile_size;
+    wire [11:0]  counts_work;
     wire         plan_valid;
     wire [164:0] plan_data;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -253,6 +254,7 @@ module forestay_rbp #(
         .row_tile_size (beat_checked_size),
         .counts_valid  (counts_valid),
         .counts        (counts),
+        .work          (counts_work),
         .tile_size     (counts_tile_size)
     );
 
@@ -261,6 +263,7 @@ module forestay_rbp #(
         .rst_n        (rst_n),
         .counts_valid (counts_valid),
         .counts       (counts),
+        .work_total   (counts_work),
         .tile_size    (counts_tile_size),
         .ready        (planner_ready),
         .plan_valid   (plan_valid),

@@ -10,6 +10,7 @@ module rbp_offset_histogram (
     input  wire [11:0]  row_tile_size,
     output wire         counts_valid,   // the planner registers counts and size
     output wire [323:0] counts,         // offset o in bits 12o+11:12o
+    output wire [11:0]  work,           // kept records of the tile
     output wire [11:0]  tile_size
 );
 
@@ -22,6 +23,7 @@ module rbp_offset_histogram (
     reg  [26:0]  step_first;            // one copy for each offset
     reg          step_last;
     reg  [11:0]  step_size;
+    reg  [3:0]   step_kept;             // kept records of the row
 
     genvar offset;
     generate
@@ -46,6 +48,8 @@ module rbp_offset_histogram (
         step_first <= {27{row_first}};
         step_last <= row_last;
         step_size <= row_tile_size;
+        step_kept <= {3'd0, row_keep[0]} + {3'd0, row_keep[1]} + {3'd0, row_keep[2]} + {3'd0, row_keep[3]} +
+                     {3'd0, row_keep[4]} + {3'd0, row_keep[5]} + {3'd0, row_keep[6]} + {3'd0, row_keep[7]};
     end
 
     // TILE COUNTS
@@ -71,6 +75,18 @@ module rbp_offset_histogram (
         end
     endgenerate
 
+    // TILE WORK
+    // W goes with the counts, so the planner need not wait for its prefix sums.
+    reg  [11:0]  running_work;
+    wire [11:0]  work_base = step_first[0] ? 12'd0 : running_work;
+    wire [11:0]  work_total = work_base + {8'd0, step_kept};
+
+    always @(posedge clk) begin
+        if (step_valid)
+            running_work <= work_total;
+    end
+
+    assign work = work_total;
     assign counts_valid = step_valid & step_last;
     assign tile_size = step_size;
 

@@ -4,6 +4,7 @@ module rbp_tile_planner (
     input  wire         rst_n,
     input  wire         counts_valid,
     input  wire [323:0] counts,
+    input  wire [11:0]  work_total,     // kept records of the tile, W
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [11:0]  tile_size,      // bits 5:0 are zero for every legal size
     /* verilator lint_on UNUSEDSIGNAL */
@@ -14,23 +15,24 @@ module rbp_tile_planner (
 );
 
     // SEQUENCE
-    // One bit a cycle after counts_valid: prefix levels [4:0], size [5],
-    // quota division [10:6], quota [11], cut division [16:12], clamp [17].
-    reg  [17:0]  phase;
+    // One bit a cycle after counts_valid: prefix levels [4:0], size [0],
+    // quota division [5:1], quota [6], cut division [11:7], clamp [12].
+    // W arrives with the counts, so the quota is ready as the prefix sums end.
+    reg  [12:0]  phase;
     reg          busy;
     reg          cut_active;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            phase <= 18'd0;
+            phase <= 13'd0;
             busy <= 1'b0;
             cut_active <= 1'b0;
             plan_valid <= 1'b0;
         end else begin
-            phase <= {phase[16:0], counts_valid};
-            busy <= counts_valid | (busy & ~phase[17]);
-            cut_active <= |phase[15:11];
-            plan_valid <= phase[17] | (plan_valid & ~plan_taken);
+            phase <= {phase[11:0], counts_valid};
+            busy <= counts_valid | (busy & ~phase[12]);
+            cut_active <= |phase[10:6];
+            plan_valid <= phase[12] | (plan_valid & ~plan_taken);
         end
     end
 
@@ -43,10 +45,10 @@ module rbp_tile_planner (
     end
 
     wire [4:0]   prefix_level = phase[4:0];
-    wire         size_step = phase[5];
-    wire         quota_busy = |phase[10:6];
-    wire         quota_step = phase[11];
-    wire         clamp_step = phase[17];
+    wire         size_step = phase[0];
+    wire         quota_busy = |phase[5:1];
+    wire         quota_step = phase[6];
+    wire         clamp_step = phase[12];
 
     // TILE SIZE
     reg  [5:0]   size_select;           // one-hot tile_size[11:6]
@@ -71,7 +73,10 @@ module rbp_tile_planner (
     // OFFSET LANES
     // Each lane holds its count, then its prefix sum, then the remainder of the
     // cut division. The prefix sums are a Sklansky tree spread over five cycles.
+    // The last lane's sum feeds only its own cut division.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [323:0] partial_sums;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [134:0] cut_counts;
     genvar lane;
     genvar level;
@@ -120,23 +125,25 @@ module rbp_tile_planner (
 
     // WORK TILES
     // n = max(1, ceil(W / T)) with T a power of two, so a shift and a carry.
-    wire [11:0]  work_now = partial_sums[323:312];
-    wire [5:0]   whole_tiles = ({6{size_select[0]}} & work_now[11:6])
-                             | ({6{size_select[1]}} & {1'b0, work_now[11:7]})
-                             | ({6{size_select[2]}} & {2'b0, work_now[11:8]})
-                             | ({6{size_select[3]}} & {3'b0, work_now[11:9]})
-                             | ({6{size_select[4]}} & {4'b0, work_now[11:10]})
-                             | ({6{size_select[5]}} & {5'b0, work_now[11]});
+    always @(posedge clk) begin
+        if (counts_valid)
+            work <= work_total;
+    end
+
+    wire [5:0]   whole_tiles = ({6{size_select[0]}} & work[11:6])
+                             | ({6{size_select[1]}} & {1'b0, work[11:7]})
+                             | ({6{size_select[2]}} & {2'b0, work[11:8]})
+                             | ({6{size_select[3]}} & {3'b0, work[11:9]})
+                             | ({6{size_select[4]}} & {4'b0, work[11:10]})
+                             | ({6{size_select[5]}} & {5'b0, work[11]});
     wire [10:0]  below_tile = {size_select[5], |size_select[5:4], |size_select[5:3], |size_select[5:2], |size_select[5:1], 6'b111111};
-    wire         spill = |(work_now[10:0] & below_tile);
+    wire         spill = |(work[10:0] & below_tile);
     wire [5:0]   tiles = whole_tiles + {5'd0, spill};
-    wire [10:0]  work_less_one = work_now[10:0] - 11'd1;
+    wire [10:0]  work_less_one = work[10:0] - 11'd1;
 
     always @(posedge clk) begin
-        if (size_step) begin
-            work <= work_now;
+        if (size_step)
             work_tiles <= (tiles == 6'd0) ? 6'd1 : tiles;
-        end
     end
 
     always @(posedge clk) begin
@@ -174,7 +181,7 @@ module rbp_tile_planner (
             divisor_inverse <= 16'd0;
         else if (quota_step)
             divisor_inverse <= ~{quota_next, 4'd0};
-        else if (phase[16])
+        else if (phase[11])
             divisor_inverse <= 16'd0;
         else if (cut_active)
             divisor_inverse <= {1'b1, divisor_inverse[15:1]};

@@ -11,6 +11,7 @@ module planner_tb;
     // DUT
     reg          counts_valid = 1'b0;
     reg  [323:0] counts = 324'd0;
+    reg  [11:0]  work_total = 12'd0;
     reg  [11:0]  tile_size = 12'd2048;
     wire         ready;
     wire         plan_valid;
@@ -22,6 +23,7 @@ module planner_tb;
         .rst_n        (rst_n),
         .counts_valid (counts_valid),
         .counts       (counts),
+        .work_total   (work_total),
         .tile_size    (tile_size),
         .ready        (ready),
         .plan_valid   (plan_valid),
@@ -125,8 +127,11 @@ module planner_tb;
         begin
             while (!ready)
                 @(posedge clk);
-            for (offset = 0; offset < 27; offset = offset + 1)
+            work_total = 12'd0;
+            for (offset = 0; offset < 27; offset = offset + 1) begin
                 counts[12*offset +: 12] = count_of[offset][11:0];
+                work_total = work_total + count_of[offset][11:0];
+            end
             tile_size = size[11:0];
             counts_valid = 1'b1;
             expected = reference_plan(size);
@@ -134,6 +139,7 @@ module planner_tb;
             #0.1;
             counts_valid = 1'b0;
             counts = {27{12'hAAA}};
+            work_total = 12'hAAA;
             tile_size = 12'hFFF;
             latency = 1;
             while (!plan_valid) begin
