@@ -62,7 +62,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=records",
+      "+test=tiles",
+      "+test=config",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=both_resets"
     ],
     "timescale": "1ns/1ps"
   },

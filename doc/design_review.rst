@@ -15,12 +15,12 @@ The architecture plan was reviewed against the requirements alone before design 
    * - DR1
      - A 64-beat tile right after a full tile waits for the predecessor's 256 beats and leaves about 221 cycles after its last beat
      - serious
-     - Ingest holds a tile's last beat while the previous readout has more than 18 rows left. Readout starts after the later of the last row write and the end of the previous readout
+     - Ingest holds a tile's last beat while the previous readout has more than G rows left (G = 47 minus the latency table's total, 24 at 16 keys). Readout starts after the later of the last row write and the end of the previous readout
      - ``test=tiles`` (48-cycle assertion on every tile, short and one-beat tiles behind full ones). Timing of the ``s_axis_tlast`` to ``s_axis_tready`` path at both corners
    * - DR2
      - The planner finishes after the first beat is formed, the window store overflows and readout stalls (7.94 pairs a cycle)
      - serious
-     - The plan is registered by cycle 23. The window store is sized for the longest stay plus four rows
+     - The plan is registered by cycle 16, seven cycles before the first beat. The window store is sized from the credit loop plus one window in reserve
      - Assertion in the formatter that the plan is valid when a tile's first beat takes it (every run). ``test=workload`` measures 256 cycles a tile
    * - DR3
      - One count byte repeated across lanes stores 1 in all eight counters of a new word, and back-to-back updates to two lanes of a word lose a count

@@ -192,7 +192,7 @@ Input flow control
 * The core has been reset and has not yet received a configuration from the register file.
 * CONTROL.ENABLE is 0 and the beat would start a new tile. A tile in progress is always completed.
 * The input buffer is full. This happens when the half of the tile buffer that the tile needs is still being read, for example while the east side applies back-pressure.
-* The beat ends a tile (``s_axis_tlast``, or the 256th beat) and either the previous tile still has more than 18 beats to read out of the tile buffer, or the previous tile's first output beat has not yet been formed. This hold keeps the latency bound for every tile, including a short tile behind a full one and short tiles back to back.
+* The beat ends a tile (``s_axis_tlast``, or the 256th beat) and either the previous tile still has more than 24 beats to read out of the tile buffer, or the previous tile's first output beat has not yet been formed. This hold keeps the latency bound for every tile, including a short tile behind a full one and short tiles back to back.
 
 The last case is the only combinational path from an input to an output. It is timed against both west budgets.
 

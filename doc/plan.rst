@@ -110,7 +110,7 @@ Tile N is written into half A while tile N-1 is read from half B. With back-to-b
 Latency budget
 --------------
 
-Cycles are counted from the edge that accepts a tile's last beat (cycle 0) to its first output beat, without back-pressure. The bound is 48.
+Cycles are counted from the edge that accepts a tile's last beat (cycle 0) to its first output beat, without back-pressure. The bound is 48. ``SORT_WINDOW`` is 16 (see Size), so a window is R = 2 rows and the network has 10 levels.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ Cycles are counted from the edge that accepts a tile's last beat (cycle 0) to it
    * - Step
      - Cycles
      - Done by
-   * - input register, checks, row write
+   * - input buffer, checks, row write
      - 2
      - 2
    * - first row read and register
@@ -127,24 +127,38 @@ Cycles are counted from the edge that accepts a tile's last beat (cycle 0) to it
    * - degree lookup and register
      - 2
      - 6
-   * - window fill (R = 4 rows)
-     - 4
+   * - window fill (R rows) and key register
+     - 2
+     - 8
+   * - sort network (10 levels)
      - 10
-   * - sort network (15 levels at 32 keys)
-     - 15
-     - 25
-   * - order queue, rank, crossbar, formatter, output register
-     - 4
-     - 29
-   * - planner, from the last counts in cycle 3
-     - at most 20
+     - 18
+   * - rank (2), order queue, beat select, output register
+     - 5
      - 23
+   * - planner, from the counts in cycle 2
+     - 14
+     - 16
 
-The planner finishes before the first beat is formed, so the beat never waits for its plan, and the window store never holds a window longer than the table says.
+The planner takes W from the histogram together with the offset counts, so its quota division runs beside the prefix sums. It finishes seven cycles before the first beat is formed, so the beat never waits for its plan, and a window never stays in the store longer than the table says. An assertion in the formatter checks this on every tile.
 
-The last-beat hold (see the interface, Input flow control) releases a tile's last beat only when the previous tile has at most G rows left to read. The new tile's readout then starts at most G cycles late, so its latency is at most G + 29. The hold threshold is therefore G = 47 - 29 = 18, and it is recomputed from this table whenever a stage is added. Any such stage also adds a row to the window store. The true spare is the difference between 48 and G + 29, one cycle today. The figure that the workload measures (29 for back-to-back full tiles) is not the worst case, so the tiles run measures the latency of a short tile right behind a full one as well.
+The last-beat hold (see the interface, Input flow control) releases a tile's last beat only when the previous tile has at most G rows left to read. The new tile's readout then starts at most G cycles late, so its latency is at most G + 23. The hold threshold is therefore G = 47 - 23 = 24, and the RTL derives it from the stage counts, so a stage added later lowers it. Any such stage also lengthens the credit loop below and so the window store. The latency of back-to-back full tiles is the table's total, so the tiles run measures the latency of short tiles right behind full ones, which is where the bound is reached.
 
 The hold also waits until the previous tile's first output beat has taken its plan. The planner therefore works on one tile at a time, the counts of a tile are copied into it at the tile's end, and the histogram set is free again at once. Three 8-beat tiles whose last beats arrive 8 cycles apart are then spaced by the hold, and each still leaves within 48 cycles of its accepted last beat.
+
+Sorter
+------
+
+The sort key of a record is {null, degree, bank, row}, 13 bits at 16 keys, with the null flag on top so that null records rank last in their slot. The missing rows of a short window get the key {1, 0xFF} and row numbers above every real row, so they rank after real nulls and never leave. Keys carry no record data. Records wait in the window store, and the crossbar selects among a window's rows within one slot.
+
+Windows are issued against credits. Readout tests the credit one cycle before it commits a window, and the window's first row reaches the sorter four cycles later, so a credit is spent five cycles ahead of its rows. A row then stays until its window's last beat enters the output register, which is 2R + levels + 4 cycles later. The loop is 23 cycles at 16 keys. At one window every R = 2 cycles it needs 12 windows, and one more is kept in reserve, so the sorter holds 13 credits. The window store has 26 rows (13,312 record flops) and the order queue 13 entries. At 32 keys the same derivation gives 9 credits and 36 rows.
+
+Every network level, both rank stages, each store row and queue entry, and nine groups of the output register sit behind clock gates enabled by the window's valid bit. ``m_axis_tready`` drives the output register's load and the skid buffer's pop directly. Only the stall sent back to the beat sequencer is registered.
+
+Size
+----
+
+The first synthesis gave 96,979 cells at 32 keys and 70,952 at 16 keys, and placement added about a third. ``SORT_WINDOW`` is 16, which comes nearest to the planned 82,000 placed cells (runs r01 and r02).
 
 Clocks and resets
 -----------------
