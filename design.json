@@ -67,6 +67,7 @@
       "+test=backpressure +seed=2",
       "+test=records",
       "+test=tiles",
+      "+test=tiles +seed=2",
       "+test=config",
       "+test=core_reset",
       "+test=ahb_reset",
