@@ -1,7 +1,4 @@
 #!/bin/sh
-# Usage: expect_fail.sh LOG FIGURE COMMAND...
-# Passes only when COMMAND exits non-zero and the figure named FIGURE is reported as failed,
-# so that a crash or a missing input never counts as the expected failure.
 set -u
 log=$1 figure=$2
 shift 2
@@ -13,6 +10,7 @@ if [ $status -eq 0 ]; then
     echo "$(basename "$log" .log): the check passed a bad input" >&2
     exit 1
 fi
+# A crash or a missing input must not count as the expected failure.
 if ! grep -qE "^CHECK $figure .* FAIL$" "$log"; then
     tail -n 20 "$log"
     echo "$(basename "$log" .log): exit $status without CHECK $figure FAIL, see $log" >&2

@@ -1,6 +1,4 @@
 #!/bin/sh
-# Usage: run.sh LOG COMMAND...
-# Passes only when COMMAND exits 0, prints at least one CHECK line and no CHECK line fails.
 set -u
 log=$1
 shift
@@ -13,6 +11,7 @@ if [ $status -ne 0 ]; then
     echo "$(basename "$log" .log): FAIL (exit $status), see $log" >&2
     exit 1
 fi
+# A run that reports no figure has not checked anything.
 if ! grep -qE "^CHECK " "$log"; then
     echo "$(basename "$log" .log): FAIL, no figures in $log" >&2
     exit 1

@@ -39,7 +39,8 @@ def top_ports(netlist, top):
         for name in names.split(","):
             ports[name.strip()] = (direction, width or "")
     scan_flops = len(re.findall(r"^\s*SDFH\w+\s", body.group(1), re.M))
-    return ports, scan_flops
+    latches = len(re.findall(r"^\s*DLL\w+\s", body.group(1), re.M))
+    return ports, scan_flops, latches
 
 
 def testbench(ports, top, cycles, period, clocks):
@@ -97,7 +98,7 @@ def main():
             print(f"scan shift: missing {path}", file=sys.stderr)
             return 2
     chains = read_chains(args.chains)
-    ports, scan_flops = top_ports(args.netlist, args.top)
+    ports, scan_flops, latches = top_ports(args.netlist, args.top)
     for name in ["scan_in", "scan_out", "test_mode", "scan_en"] + args.clocks.split(","):
         if name not in ports:
             print(f"scan shift: {args.top} has no port {name}", file=sys.stderr)
@@ -108,6 +109,10 @@ def main():
     check("scan_chains", len(lengths), args.count, len(lengths) == args.count and set(lengths) == set(range(args.count)))
     listed = sum(lengths.values())
     check("scan_flops_in_chains", listed, scan_flops, listed == scan_flops)
+    # A lockup latch stands wherever a chain passes from one clock tree to the other.
+    crossings = sum(sum(1 for before, after in zip(flops, flops[1:]) if before[1] != after[1])
+                    for flops in chains.values())
+    check("scan_lockup_latches", latches, crossings, latches == crossings)
     if lengths:
         spread = max(lengths.values()) - min(lengths.values())
         check("scan_chain_spread", spread, 1, spread <= 1)

@@ -33,7 +33,7 @@ proc measure {pin net} {
     set kind [expr {[dict exists $clock_nets $net] ? "clock" : "data"}]
     set limit [expr {$kind eq "clock" ? $clock_limit : $data_limit}]
     if {$slew > [lindex [dict get $worst $kind] 0]} { dict set worst $kind [list $slew $name] }
-    if {$slew > $limit} { dict lappend over $kind [list $slew $name] }
+    if {$slew > $limit} { dict lappend over $kind [list $slew $name $net] }
 }
 foreach pin [get_pins -hierarchical *] {
     measure $pin [net_name [sta::sta_to_db_pin $pin]]
@@ -52,10 +52,22 @@ foreach kind {clock data} {
     set list [lsort -real -decreasing -index 0 [dict get $over $kind]]
     puts $channel ""
     puts $channel "[string totitle $kind] pins over the limit: [llength $list]"
-    foreach item [lrange $list 0 49] {
-        puts $channel [format "  %8.1f ps  %s" {*}$item]
+    if {![llength $list]} continue
+
+    # Grouped by net, the worst pin first
+    set nets [dict create]
+    foreach item $list {
+        lassign $item slew name net
+        if {![dict exists $nets $net]} { dict set nets $net [list $slew $name 0] }
+        dict set nets $net [lreplace [dict get $nets $net] 2 2 [expr {[lindex [dict get $nets $net] 2] + 1}]]
     }
-    if {[llength $list] > 50} { puts $channel "  ... [expr {[llength $list] - 50}] more" }
+    puts $channel [format "  %-40s %6s %9s  %s" net pins "worst ps" "worst pin"]
+    set shown 0
+    dict for {net item} $nets {
+        if {[incr shown] > 40} { puts $channel "  ... [expr {[dict size $nets] - 40}] more nets"; break }
+        lassign $item slew name count
+        puts $channel [format "  %-40s %6d %9.1f  %s" $net $count $slew $name]
+    }
 }
 puts $channel ""
 foreach kind {data clock} limit [list $data_limit $clock_limit] {
