@@ -82,7 +82,7 @@ check-scan-shift: check-layout-input
 
 check-scan-shift-bad:
 	@mkdir -p $(CHECKS_DIR)/bad/scan_shift
-	$(PYTHON) checks/cell_models.py --netlist $(CASES)/scan_broken.v --liberty $(CELL_LIBS) \
+	@$(PYTHON) checks/cell_models.py --netlist $(CASES)/scan_broken.v --liberty $(CELL_LIBS) \
 		-o $(CHECKS_DIR)/bad/scan_shift/cells.v
 	@$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/scan_shift.log scan_chain_1_length \
 		$(PYTHON) checks/scan_shift.py --netlist $(CASES)/scan_broken.v --chains $(CASES)/scan_broken_chains.txt \
@@ -147,9 +147,9 @@ check-transition: check-layout-input
 		$(CHECK_RUN) $(CHECK_REPORTS)/transition.log $(CHECK_OPENROAD) checks/transition.tcl
 
 check-transition-bad: check-layout-input
-	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_EDIT=$(CASES)/weak_clock_driver.tcl \
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_EDIT=$(CASES)/heavy_data_net.tcl \
 		CHECK_REPORT=$(CHECKS_DIR)/bad/transition.rpt \
-		$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/transition.log clock_slew_max_ps $(CHECK_OPENROAD) checks/transition.tcl
+		$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/transition.log data_slew_max_ps $(CHECK_OPENROAD) checks/transition.tcl
 
 # CLOCK SKEW AND INSERTION DELAY
 check-clock-skew: check-layout-input
@@ -160,4 +160,4 @@ check-clock-skew: check-layout-input
 
 check-clock-skew-bad: check-layout-input
 	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_EDIT=$(CASES)/unbalanced_clock.tcl \
-		$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/clock_skew.log core_clk_skew_ps_SS $(CHECK_OPENROAD) checks/clock_skew.tcl
+		$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/clock_skew.log hclk_skew_ps_SS $(CHECK_OPENROAD) checks/clock_skew.tcl
