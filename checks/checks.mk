@@ -45,16 +45,18 @@ CELL_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavou
 
 CHECK_TARGETS := check-scan-shift check-xprop check-figures check-clock-layers check-transition check-clock-skew
 
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs on the same layout, and the target fails at the end if any of them failed.
 checks:
 	@failed=""; for target in $(CHECK_TARGETS); do \
-		$(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || failed="$$failed $$target"; \
+		$(MAKE) --no-print-directory -f $(CHECKS_MK) CHECK_DEF=$(CHECK_DEF) ROUTED_DEF=$(ROUTED_DEF) $$target \
+			|| failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; echo "checks: PASS"
 
 checks-bad:
 	@failed=""; for target in $(addsuffix -bad,$(CHECK_TARGETS)); do \
-		$(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || failed="$$failed $$target"; \
+		$(MAKE) --no-print-directory -f $(CHECKS_MK) CHECK_DEF=$(CHECK_DEF) ROUTED_DEF=$(ROUTED_DEF) $$target \
+			|| failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-bad: FAIL:$$failed"; exit 1; fi; echo "checks-bad: PASS"
 
@@ -63,22 +65,21 @@ check-layout-input:
 	@test -f "$(CHECK_DEF)" || { echo "missing $(CHECK_DEF)" >&2; exit 1; }
 	@echo "layout: $(CHECK_DEF)"
 
-# NETLISTS AND CELL MODELS
-$(CHECKS_DIR)/netlist/%.v: $(FLOW_DIR)/%.def checks/write_netlist.tcl
-	@mkdir -p $(@D)
-	CHECK_DEF=$< CHECK_NETLIST=$@ $(CHECK_OPENROAD) checks/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; rm -f $@; exit 1; }
-
-$(CHECKS_DIR)/netlist/%_cells.v: $(CHECKS_DIR)/netlist/%.v checks/cell_models.py
-	$(PYTHON) checks/cell_models.py --netlist $< --liberty $(CELL_LIBS) --defined $(MACRO_MODELS) -o $@
-
 # SCAN SHIFT
+# The stitched netlist and its cell models are written again whenever the DEF is newer.
+SCAN_WORK = $(CHECKS_DIR)/scan_shift/$(CHECK_STAGE)
 check-scan-shift: check-layout-input
-	@$(MAKE) --no-print-directory -f $(CHECKS_MK) CHECK_DEF=$(CHECK_DEF) \
-		$(CHECKS_DIR)/netlist/$(CHECK_STAGE).v $(CHECKS_DIR)/netlist/$(CHECK_STAGE)_cells.v
-	@$(CHECK_RUN) $(CHECKS_DIR)/scan_shift/$(CHECK_STAGE)/scan_shift.log \
-		$(PYTHON) checks/scan_shift.py --netlist $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v --chains $(SCAN_CHAINS) \
-		--models $(CHECKS_DIR)/netlist/$(CHECK_STAGE)_cells.v $(MACRO_MODELS) \
-		--work $(CHECKS_DIR)/scan_shift/$(CHECK_STAGE) --simulate "$(SIMULATE)"
+	@mkdir -p $(SCAN_WORK)
+	@if [ ! -f $(SCAN_WORK)/netlist.v ] || [ $(CHECK_DEF) -nt $(SCAN_WORK)/netlist.v ]; then \
+		CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(SCAN_WORK)/netlist.v \
+		$(CHECK_OPENROAD) checks/write_netlist.tcl > $(SCAN_WORK)/netlist.log 2>&1 || \
+		{ tail $(SCAN_WORK)/netlist.log; rm -f $(SCAN_WORK)/netlist.v; exit 1; }; \
+		$(PYTHON) checks/cell_models.py --netlist $(SCAN_WORK)/netlist.v --liberty $(CELL_LIBS) \
+		--defined $(MACRO_MODELS) -o $(SCAN_WORK)/cells.v || { rm -f $(SCAN_WORK)/netlist.v; exit 1; }; \
+	fi
+	@$(CHECK_RUN) $(SCAN_WORK)/scan_shift.log \
+		$(PYTHON) checks/scan_shift.py --netlist $(SCAN_WORK)/netlist.v --chains $(SCAN_CHAINS) \
+		--models $(SCAN_WORK)/cells.v $(MACRO_MODELS) --work $(SCAN_WORK) --simulate "$(SIMULATE)"
 
 check-scan-shift-bad:
 	@mkdir -p $(CHECKS_DIR)/bad/scan_shift
