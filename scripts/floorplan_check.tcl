@@ -240,34 +240,51 @@ foreach inst $cells {
 if {$loose} { fail "$loose scan flops with an open SI or SE pin" }
 
 # ROUTING LAYERS
-# Applies once the layout holds wires: signals stay on M7 and below, clock trunks on M6 and M7.
-set high 0
+# Applies once the layout holds wires: signals stay on M7 and below, and clock trunks (the nets
+# under a non-default rule) run on M6 and M7 but for short ways into pins.
+set high [exec awk {/^NETS/{inside=1} /^END NETS/{inside=0} inside && / (M8|M9) /{count++} END{print count+0}} $def_file]
+if {$high} { fail "$high routed signal segments above M$top_signal_layer" }
+
+set trunks 0
 set trunk_off 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set layers {}
+    incr trunks
+    set lengths {}
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set op [$decoder next]] != 9} {
-        if {$op in {0 1 2 3}} {
-            set layer [$decoder getLayer]
-            if {$layer ne "NULL"} { dict set layers [$layer getName] 1 }
+    set previous {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set previous {}
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $previous]} {
+                set segment [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+                dict incr lengths [[$decoder getLayer] getName] $segment
+            }
+            set previous $point
+        } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set previous {}
         }
     }
-    foreach layer [dict keys $layers] {
-        if {[regexp {^M(\d+)$} $layer -> level] && $level > $top_signal_layer} { incr high }
+    set total 0
+    set off 0
+    dict for {layer segment} $lengths {
+        incr total $segment
+        if {$layer ni $trunk_layers} { incr off $segment }
     }
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-        set long [lsearch -all -inline -regexp [dict keys $layers] {^M[2-5]$}]
-        if {[llength $long] && ![llength [lsearch -all -inline $trunk_layers [lindex [dict keys $layers] end]]]} {
-            incr trunk_off
+    if {$total > 0 && $off > max(0.1 * $total, 5.0 * $dbu)} {
+        incr trunk_off
+        if {$trunk_off <= 5} {
+            fail [format "clock trunk %s has %.1f of %.1f um off M6 and M7" [$net getName] [um $off] [um $total]]
         }
     }
 }
-if {$high} { fail "$high signal nets above M$top_signal_layer" }
-if {$trunk_off} { fail "$trunk_off clock trunk nets off M6 and M7" }
+note "$trunks clock trunk nets routed"
+if {$trunk_off > 5} { fail "[expr {$trunk_off - 5}] more clock trunk nets off M6 and M7" }
 
 if {$failures} {
     puts "floorplan check: $failures failures"
