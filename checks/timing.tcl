@@ -25,14 +25,17 @@ read_sdc $project/constraints/func.sdc
 source $kit/setRC.tcl
 
 # PARASITICS
-# Extracted from the wires where the layout is routed, estimated from placement before that.
-set clock_net [[[$block findBTerm core_clk] getNet] getWire]
-if {$clock_net ne "NULL"} {
+# Extracted from the wires where the layout is routed, else estimated from a global route of our own.
+set clock_wire [[[$block findBTerm core_clk] getNet] getWire]
+if {$clock_wire ne "NULL"} {
     set parasitics "extracted from the routed wires"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
-    set parasitics "estimated from placement (not routed)"
-    estimate_parasitics -placement
+    set parasitics "estimated from a global route (not routed)"
+    set_routing_layers -signal M2-M7 -clock M2-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
 }
 puts "note: $stage at $corner, clock tree [expr {$::clock_tree_built ? "propagated" : "ideal"}], parasitics $parasitics"
