@@ -141,3 +141,6 @@ picture: place
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# PROJECT CHECKS
+-include checks/checks.mk
