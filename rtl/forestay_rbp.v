@@ -143,9 +143,14 @@ module forestay_rbp #(
     wire         ready;
     wire         hold_last;
 
-    assign s_axis_tready = ready & rst_n & ~(s_axis_tlast & hold_last);
+    wire         beat_ready = ready & ~(s_axis_tlast & hold_last);
 
-    wire         accept = s_axis_tvalid & s_axis_tready;
+    assign s_axis_tready = beat_ready & rst_n;
+
+    // The core's own accept and stall leave out the asynchronous reset term.
+    // The registers that use them are in synchronous reset whenever rst_n is
+    // low, and the reset input then reaches only the port gate.
+    wire         accept = s_axis_tvalid & beat_ready;
 
     // INGEST
     wire         row_write;
@@ -373,7 +378,7 @@ module forestay_rbp #(
             tile_done_event <= 1'b0;
             plan_event <= 1'b0;
         end else begin
-            in_stall_event <= s_axis_tvalid & ~s_axis_tready;
+            in_stall_event <= s_axis_tvalid & ~beat_ready;
             out_stall_event <= m_axis_tvalid & ~m_axis_tready;
             tile_done_event <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
             plan_event <= plan_taken;

@@ -139,47 +139,34 @@ module rbp_output_formatter #(
     end
 
     // OUTPUT REGISTER
-    // m_axis_tready reaches the gate enables directly. One gate for each
-    // 64-bit slot and one for tuser and tlast keep the east column's enable
-    // tree short.
-    wire [511:0] data_q;
+    // m_axis_tready reaches the load enables directly. The register is not
+    // clock-gated, because a gate sits early in the clock tree and would need
+    // the enable long before the east budget delivers it.
+    reg  [511:0] data_q;
     reg  [166:0] out_user_q;
     reg          out_last_q;
-    wire         user_clk;
 
-    genvar slot;
-    generate
-        for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
-            wire         slot_clk;
-            reg  [63:0]  slot_q;
-
-            rbp_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (output_load),
-                .test_enable (test_mode),
-                .gated_clk   (slot_clk)
-            );
-
-            always @(posedge slot_clk)
-                slot_q <= next_beat[slot*64 +: 64];
-
-            assign data_q[slot*64 +: 64] = slot_q;
+    always @(posedge clk) begin
+        if (output_load) begin
+            data_q <= next_beat[511:0];
+            out_user_q <= next_beat[678:512];
+            out_last_q <= next_beat[679];
         end
-    endgenerate
-
-    rbp_clock_gate u_gate_user (
-        .clk         (clk),
-        .enable      (output_load),
-        .test_enable (test_mode),
-        .gated_clk   (user_clk)
-    );
-
-    always @(posedge user_clk) begin
-        out_user_q <= next_beat[678:512];
-        out_last_q <= next_beat[679];
     end
 
-    assign credit_return = output_load & next_beat[680];
+    // CREDIT RETURN
+    // Registered to keep m_axis_tready off the credit counter. The sorter
+    // counts this cycle in its credit loop.
+    reg          credit_return_q;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            credit_return_q <= 1'b0;
+        else
+            credit_return_q <= output_load & next_beat[680];
+    end
+
+    assign credit_return = credit_return_q;
 
     assign m_axis_tdata = data_q;
     assign m_axis_tvalid = output_valid_q;

@@ -35,14 +35,14 @@ module rbp_sorter #(
     localparam META_WIDTH = 2 + ROW_BITS;
     localparam SELECT_WIDTH = SORT_WINDOW * ROW_BITS;
 
-    // A credit is out for 2*ROWS + LEVELS + 4 cycles from the window's first
+    // A credit is out for 2*ROWS + LEVELS + 5 cycles from the window's first
     // row until it can be seen again, and for ISSUE_LEAD cycles before that
     // row. The readout tests the credit a cycle before window_issue and sends
     // the first row four cycles after it. Enough credits for one window every
     // ROWS cycles keep the readout gapless, and one window more is kept in
     // reserve so that a stage added later in the loop costs no throughput.
     localparam ISSUE_LEAD = 5;
-    localparam HOLD = 2 * ROWS + LEVELS + 4 + ISSUE_LEAD;
+    localparam HOLD = 2 * ROWS + LEVELS + 5 + ISSUE_LEAD;
     localparam CREDITS = (HOLD + ROWS - 1) / ROWS + 1;
     localparam [3:0] CREDITS_INIT = CREDITS[3:0];
     localparam [ROW_BITS-1:0] ONE = 1;
