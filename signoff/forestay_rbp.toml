@@ -54,3 +54,60 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 lib = { slow = "build/kit/lib/macros/fakeregfile_64x64.lib", typical = "build/kit/lib/macros/fakeregfile_64x64.lib", fast = "build/kit/lib/macros/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.v"]
+
+# SCAN
+# The chains, their lockup latches and the scan_out buffers are added in the layout. Functional mode holds scan_en low.
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the core_clk and hclk trees"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register file has no wait states and answers every transfer OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every transfer is a word transfer, so byte address and size are not decoded, and NONSEQ and SEQ are alike to a slave with no wait states"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_config_crossing.running", "u_status_crossing.request", "u_status_crossing.acknowledge"]
+reason = "request and acknowledge levels of the configuration and snapshot handshakes, and the core-ready level, each into its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.held_config"]
+to = ["u_config_crossing.cfg_enable", "u_config_crossing.cfg_tile_size", "u_config_crossing.cfg_offset_mask"]
+reason = "held configuration word, loaded only when the last request is acknowledged and captured when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.held_status"]
+to = ["u_status_crossing.snapshot"]
+reason = "held counter snapshot, captured in the core on a synchronized request and copied on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.sync_stage"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through three stages"
+
+# Assertion passes through the synchronizer's clear into every synchronous reset and into the s_axis_tready gate.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "reset assertion through the synchronizer's asynchronous clear; the reset then stays low for at least 16 core cycles, so a register that misses the first edge is reset at the next one, and the port gate is meant to act at once"
