@@ -151,9 +151,9 @@ Sorter
 
 The sort key of a record is {null, degree, bank, row}, 13 bits at 16 keys, with the null flag on top so that null records rank last in their slot. The missing rows of a short window get the key {1, 0xFF} and row numbers above every real row, so they rank after real nulls and never leave. Keys carry no record data. Records wait in the window store, and the crossbar selects among a window's rows within one slot.
 
-Windows are issued against credits. Readout tests the credit one cycle before it commits a window, and the window's first row reaches the sorter four cycles later, so a credit is spent five cycles ahead of its rows. A row then stays until its window's last beat enters the output register, which is 2R + levels + 4 cycles later. The loop is 23 cycles at 16 keys. At one window every R = 2 cycles it needs 12 windows, and one more is kept in reserve, so the sorter holds 13 credits. The window store has 26 rows (13,312 record flops) and the order queue 13 entries. At 32 keys the same derivation gives 9 credits and 36 rows.
+Windows are issued against credits. Readout tests the credit one cycle before it commits a window, and the window's first row reaches the sorter four cycles later, so a credit is spent five cycles ahead of its rows. A row then stays until its window's last beat enters the output register, and the credit is seen again one cycle after that, 2R + levels + 5 cycles after the first row. The loop is 24 cycles at 16 keys. At one window every R = 2 cycles it needs 12 windows, and one more is kept in reserve, so the sorter holds 13 credits. The window store has 26 rows (13,312 record flops) and the order queue 13 entries. At 32 keys the same derivation gives 10 credits and 40 rows.
 
-Every network level, both rank stages, each store row and queue entry, and nine groups of the output register sit behind clock gates enabled by the window's valid bit. ``m_axis_tready`` drives the output register's load and the skid buffer's pop directly. Only the stall sent back to the beat sequencer is registered.
+Every network level, both rank stages, and each store row, queue entry and skid entry sit behind clock gates enabled by the window's valid bit. ``m_axis_tready`` drives the output register's load enable and the skid buffer's pop directly. The output register has no clock gate, because a gate sits early in the clock tree and would need its enable long before the east budget delivers it. The stall sent back to the beat sequencer and the credit return are registered, so ``m_axis_tready`` reaches nothing else.
 
 Size
 ----
@@ -171,6 +171,66 @@ Clocks and resets
 - Every flop except the reset synchronizer has a synchronous reset or none, because ASAP7's scan flops have no asynchronous reset.
 
 The minimum reset lengths follow from the crossings. A core reset must be seen by the two hclk synchronizer stages of the core-ready level, which needs a low pulse of at least two hclk periods plus one for sampling. The synchronizer stretches the pulse by three core cycles, and 16 core cycles (11.9 ns) cover 7.5 ns with margin. An hclk reset must outlast a capture already started in the core, which takes three synchronizer stages and one capture cycle (3.0 ns). Four hclk cycles (10 ns) cover it.
+
+Floorplan
+---------
+
+The outline is computed from the synthesized netlist until RTL freeze: the core area is the cell area plus the macro area over 58% utilization, shaped 1.6:1, long west to east. The first synthesis at 16 keys gave 12,268 um2 of cells and 14,981 um2 of macros, which makes a core of 274.10 x 171.45 um inside a margin of four rows (flow run D).
+
+.. code-block:: text
+
+                     north: AHB, hclk, hresetn | scan, test_mode, core_rst_n | core_clk (centre)
+   +----------------------------------------------------------------------------------+
+   | [dA0|dB0] [dA1|dB1] ... [dA7|dB7]   degree macros, pins facing a 7 um channel     |
+ w |  ingest  histogram  degree lanes  readout  planner   window store   sort network | e
+ e |  (input column)                                      crossbar, formatter         | a
+ s | [A0|B0] [A1|B1] [A2|B2] [A3|B3]   buffer macros, pins facing a 10 um channel     | s
+ t |                                                                (output column)   | t
+   +----------------------------------------------------------------------------------+
+
+- The core is too short for two rows of 84 um buffer macros, so the eight sit in one row along the south edge, 16 um in from the west edge so that the input register keeps a column of its own. Each pair holds one slot pair of both halves (A\ *k* mirrored beside B\ *k*), and both macros' pins face the shared channel, which carries that slot pair's row data.
+- The 16 degree macros sit along the north edge in pairs by bank, pins facing a 7 um channel, so each bank's update and lookup logic lies under its own pair.
+- Every macro is placed by a script that finds it by master and wrapper name. Rows stop 1 um short of every macro.
+- Pins are placed by query. The pair stream enters on the west edge and leaves on the east edge on M4 and M5, so that M6 and M7 stay free for the clock trunk. ``s_axis_tlast`` and ``s_axis_tready`` sit side by side in the middle of the west edge, since one gate joins them within 115 ps. The register bus is in the east third of the north edge, the test and reset pins in the middle, and ``core_clk`` at the centre.
+- Placement aims at 55% density so that the sorter in the east third does not crowd (DR8). The densest 30 um region reached 63% in run D, which the floorplan check reports.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 (10.8 um pitch), M6 (10.8 um) and M7 (21.6 um) straps carry the current up to an M8 and M9 mesh of 1.6 um straps at 21.6 um, and the supply pins are the M9 straps. The macros get M5 straps of their own over their M4 pins. Vias between M6 and M7 and above use the cut pitches that the kit's spacing rules need.
+
+The drop limit is 2.5% of the supply on each rail. This block is one flat level, so it takes the whole limit, measured from its M9 pins. The accelerator's own grid above the pins is budgeted at the next level, where the drops add. At full rate the macros take 8 x 5 + 16 x 1.5 = 64 mW, and the logic at about 2 to 3 W/mm2 over 0.047 mm2 adds roughly 100 to 140 mW, which the mesh above carries to every strap.
+
+Automotive set-up and constraints
+---------------------------------
+
+The set-up is made by a script from the installed kit into the build folder and only tightens it: the SS, TT and FF Liberty of the RVT, LVT and SLVT cells and of both macros, with every data pin's maximum transition capped at 90 ps. The aging derates are in the SDC, by corner, on top of the 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells early, late
+     - SRAM cell delays early, late
+     - Nets
+   * - SS (setup)
+     - 0.95, 1.12
+     - 0.90, 1.17
+     - 0.95, 1.05
+   * - TT
+     - 0.95, 1.05
+     - 0.90, 1.10
+     - 0.95, 1.05
+   * - FF (hold)
+     - 0.91, 1.05
+     - 0.86, 1.10
+     - 0.95, 1.05
+
+The SRAMs have typical views only, so they get 10% both ways with the aging on top. Their setup checks get the 7% aging at SS, and their hold checks are never scaled below the Liberty's 50 ps (DR7).
+
+Port budgets count from the mean clock arrival at the registers. With 25 ps of setup uncertainty, a west input leaves 415.7 ps for the input register, and an east output 345.7 ps for the output register's clock-to-output and wire. ``m_axis_tready`` drives the output register's load enable directly, with 370.7 ps less setup for its enable tree along the east column. The ``s_axis_tlast`` to ``s_axis_tready`` gate is the tightest: 740.7 - 300 - 300 - 25 = 115.7 ps for two port buffers and one gate. The AHB ports have 1.0 ns each way of the 2.5 ns hclk period. Transitions are limited to 90 ps on data and 50 ps on clock paths, in the SDC and in the flow's repair.
+
+Crossings between the two clocks are bounded by one core_clk period with ``set_max_delay -ignore_clock_latency`` and have no hold check. ``core_rst_n`` is asynchronous and bounded the same way. There is no multicycle path and no false path inside one clock.
 
 Test
 ----
