@@ -323,7 +323,30 @@ module forestay_rbp_tb;
   snapshot_t history[256];
   int        history_next = 0;
 
+  // LAST-BEAT HOLD
+  // A tile's last beat waits while the previous tile has more than 24 beats to
+  // read. The port sees output beats, so the bound adds the beats that can sit
+  // between the tile buffer and m_axis.
+  localparam int HOLD_BEATS = 24;
+  localparam int READOUT_BEATS = 32;
+  localparam int SHORT_TILE = 16;
+
+  int        input_beats = 0;               // beats of the tile at the input
+  longint    ended_tiles = 0;
+  longint    ended_beats = 0;
+  longint    started_tiles = 0;             // tiles whose first output beat was accepted
+  longint    sent_beats = 0;
+  int        previous_length = 0;
+  longint    previous_end_cycle = 0;
+  longint    hold_left_worst = 0;
+
   always @(negedge core_rst_n) begin : core_reset_start
+    input_beats = 0;
+    ended_tiles = 0;
+    ended_beats = 0;
+    started_tiles = 0;
+    sent_beats = 0;
+    previous_length = 0;
     if (model != null) model.clear();
     last_beat_cycle.delete();
     in_stall_all = 0;
@@ -449,6 +472,7 @@ module forestay_rbp_tb;
         if (text != "") fail(text);
       end
       if (!m_axis_tready) tready_low_cycle = core_cycle;
+      check_last_beat_hold(in_fire, out_fire);
     end else begin
       held_valid = 0;
     end
@@ -462,6 +486,42 @@ module forestay_rbp_tb;
     history[history_next].resets = core_resets;
     history_next = (history_next + 1) % 256;
   end
+
+  // A held last beat must be taken once the previous tile's first beat is out,
+  // unless that tile is long or the east side stalled since it ended.
+  function automatic void check_last_beat_hold(bit in_fire, bit out_fire);
+    bit ending;
+    longint left;
+    ending = s_axis_tlast || input_beats == TILE_BEATS - 1;
+    if (out_fire) begin
+      sent_beats++;
+      if (m_axis_tuser[0]) started_tiles++;
+    end
+
+    if (s_axis_tvalid && ending) begin
+      left = ended_beats - sent_beats;
+      if (in_fire && left > hold_left_worst) hold_left_worst = left;
+      if (in_fire && left > HOLD_BEATS + READOUT_BEATS)
+        fail($sformatf("beat ending a tile accepted while the previous tile had %0d beats left to send, bound %0d",
+                       left, HOLD_BEATS + READOUT_BEATS));
+      if (!s_axis_tready && ended_tiles > 0 && started_tiles == ended_tiles && previous_length <= SHORT_TILE
+          && tready_low_cycle < previous_end_cycle && edges_since_release > 64
+          && possible_cfgs.size() == 1 && possible_cfgs[0].enable)
+        fail($sformatf("beat ending a tile held after the first output beat of the previous tile (%0d beats) was accepted",
+                       previous_length));
+    end
+
+    if (in_fire) begin
+      input_beats++;
+      if (ending) begin
+        ended_tiles++;
+        ended_beats += input_beats;
+        previous_length = input_beats;
+        previous_end_cycle = core_cycle;
+        input_beats = 0;
+      end
+    end
+  endfunction
 
   // Slot b carries a bank-b record or zeros, and nulls only trail within a window.
   function automatic void check_output_beat(bit [511:0] data, bit [166:0] user);
@@ -985,6 +1045,16 @@ module forestay_rbp_tb;
     for (int t = 0; t < 4; t++) push_random_tile(short_length());
     wait_source_empty();
 
+    // an overlong tile behind a full tile that the east side holds
+    wait_drain();
+    sink_mode = SINK_HOLD;
+    push_random_tile(TILE_BEATS);
+    push_random_tile(TILE_BEATS, 90, 64, 0);
+    push_random_tile(4);
+    wait_cycles(900);
+    if (source_queue.size() != 5)
+      fail($sformatf("%0d beats of the overlong tile's end and the next tile waiting, expected 5", source_queue.size()));
+
     // east ready again
     sink_mode = SINK_READY;
     for (int t = 0; t < 3; t++) push_random_tile(TILE_BEATS);
@@ -1184,6 +1254,9 @@ module forestay_rbp_tb;
     push_random_tile(TILE_BEATS);
     push_random_tile(100, 90, 32, 0);
     push_random_tile(TILE_BEATS - 100);
+
+    // short tiles back to back, each last beat waiting for the previous plan
+    for (int t = 0; t < 12; t++) push_random_tile(1 + t % 6, 90, 32);
     wait_drain();
     if (latency_excluded != 0) fail($sformatf("%0d tiles excluded from the latency check", latency_excluded));
     if (model.overlong_count != 3) fail($sformatf("model saw %0d overlong tiles, the stimulus has 3", model.overlong_count));
@@ -1618,6 +1691,7 @@ module forestay_rbp_tb;
     check_counters_quiet();
     $display("tiles %0d, beats in %0d, beats out %0d, latency measured on %0d tiles (worst %0d), excluded %0d",
              model.tiles_in, beats_in, beats_out, latency_measured, latency_worst, latency_excluded);
+    $display("last beats taken with at most %0d beats of the previous tile left to send", hold_left_worst);
     if (errors > 0) $fatal(1, "BENCH FAIL: %0d errors", errors);
     $display("BENCH PASS");
     $finish;
