@@ -339,6 +339,7 @@ module forestay_rbp_tb;
   int        previous_length = 0;
   longint    previous_end_cycle = 0;
   longint    hold_left_worst = 0;
+  bit        expect_unconfigured = 0;       // the core can hold no configuration
 
   always @(negedge core_rst_n) begin : core_reset_start
     input_beats = 0;
@@ -476,6 +477,8 @@ module forestay_rbp_tb;
     end else begin
       held_valid = 0;
     end
+    if (expect_unconfigured && s_axis_tready)
+      fail("s_axis_tready high after a core reset, while hresetn kept the configuration from the core");
 
     history[history_next].when = $realtime;
     history[history_next].in_stall_all = in_stall_all;
@@ -1555,6 +1558,24 @@ module forestay_rbp_tb;
       check_counters_quiet();
       check_config_registers();
     end
+
+    // A core reset inside a long hresetn leaves the core with no configuration
+    // to take, so a waiting beat must stay out until hresetn rises.
+    fork
+      ahb_reset_pulse(80);
+      begin
+        wait_hclk(4);
+        core_reset_pulse(16);
+        push_random_tile(8);
+        wait_cycles(4);
+        expect_unconfigured = 1;
+        while (!hresetn) @(posedge core_clk);
+        expect_unconfigured = 0;
+      end
+    join
+    wait_config_settled();
+    wait_drain();
+    check_counters_quiet();
 
     // every cycle of a configuration transfer
     source_gap_percent = 0;
