@@ -1418,6 +1418,17 @@ module forestay_rbp_tb;
   // CORE RESET
   task automatic test_core_reset();
     ahb_op_t ops[$];
+
+    // OUT_STALL_COUNT past 16 bits, then cleared by the first reset below
+    sink_mode = SINK_HOLD;
+    push_random_tile(8);
+    wait (m_axis_tvalid);
+    wait_cycles(65600);
+    sink_mode = SINK_READY;
+    last_progress_cycle = core_cycle;
+    check_counters_quiet();
+    if (out_stall < 65536) fail($sformatf("the output stalled for %0d cycles only", out_stall));
+
     for (int variant = 0; variant < 3; variant++) begin
       case (variant)
         0: begin
