@@ -1226,6 +1226,23 @@ module forestay_rbp_tb;
     end
     push_tile(beats);
 
+    // Two voxels of 128 and 127 records in every slot, the smaller one second
+    // in each window. Their order shows whether counts past 127 stay exact.
+    // Two tiles fill both halves.
+    for (int copy = 0; copy < 2; copy++) begin
+      beats.delete();
+      for (int r = 0; r < TILE_BEATS; r++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          int offset;
+          offset = random_range(0, 26) % 5;
+          records[s] = kept_record(s, offset, (r % 2) ? 9 : 5, random_range(0, 1000));
+        end
+        if (r == 131) records = '{default: 0};
+        beats.push_back(beat_of(records));
+      end
+      push_tile(beats);
+    end
+
     // heavy ties
     push_random_tile(64, 100, 1);
     push_random_tile(37, 70, 2);
