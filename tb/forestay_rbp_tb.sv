@@ -1485,6 +1485,33 @@ module forestay_rbp_tb;
       check_counters_quiet();
       check_config_registers();
     end
+
+    // Test mode inside a core reset, which takes the reset straight from the
+    // port while the ports must stay as the reset sets them. test_mode falls
+    // again before the reset ends, because every gated register loads in
+    // every cycle while it is 1.
+    begin
+      longint target;
+      sink_mode = SINK_READY;
+      push_random_tile(TILE_BEATS);
+      push_random_tile(TILE_BEATS);
+      target = beats_out + 100;
+      while (beats_out < target) @(posedge core_clk);
+      @(posedge core_clk);
+      #(core_period * 0.31);
+      core_rst_n = 0;
+      wait_cycles(4);
+      test_mode = 1;
+      wait_cycles(8);
+      test_mode = 0;
+      wait_cycles(4);
+      #(core_period * 0.43);
+      core_rst_n = 1;
+      wait_config_settled();
+      push_random_tile(TILE_BEATS);
+      push_random_tile(3);
+      check_counters_quiet();
+    end
   endtask
 
   // REGISTER-FILE RESET
