@@ -25,11 +25,87 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] SRAM clock pins set aside"
 
+# CLOCK GATE COPIES
+# A window store or skid gate clocks 500 to 700 registers spread over the whole core, and the
+# subtree behind it set the depth of every branch. Gates whose registers span more than
+# gate_span get one copy per group of gate_group_size registers, placed among them.
+set gate_group_size 32
+set gate_span 40.0
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc sink_groups {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set by_x [lsort -real -index 1 $sinks]
+    set by_y [lsort -real -index 2 $sinks]
+    set width [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+    set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+    set sorted [expr {$width >= $height ? $by_x : $by_y}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [sink_groups [lrange $sorted $half end] $limit]
+}
+
+proc place_at_centre {inst group} {
+    global dbu
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set count [llength $group]
+    $inst setLocation [expr {round($sum_x / $count * $dbu)}] [expr {round($sum_y / $count * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    $gate swapMaster $gate_master
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set by_x [lsort -real -index 1 $sinks]
+    set by_y [lsort -real -index 2 $sinks]
+    set span [expr {[lindex $by_x end 1] - [lindex $by_x 0 1] + [lindex $by_y end 2] - [lindex $by_y 0 2]}]
+    if {$span < $gate_span} continue
+
+    set groups [sink_groups $sinks $gate_group_size]
+    place_at_centre $gate [lindex $groups 0]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_at_centre $copy $group
+        incr copies
+    }
+}
+puts "cts: $copies clock gate copies"
+global_connect
+detailed_placement
+
 # CLOCK TREE
-set_wire_rc -clock -layer M6
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -max_slew 45 -sink_clustering_size 24 -apply_ndr none
+# Leaves route on M2 to M5, so the tree is sized for M5 wire and SLVT buffers.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+    -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -sink_clustering_size 32 -distance_between_buffers 80 -apply_ndr none
 
 # Each SRAM clock pin joins the nearest net that clocks registers on its tree, so that it is
 # clocked with them. Nets that feed clock gates are passed over, since they sit higher in the tree.
@@ -61,6 +137,7 @@ foreach net [clock_nets] {
     dict lappend leaves [tree_of $net] [list $net $x $y]
 }
 set hooked 0
+set hooked_nets {}
 foreach entry $macro_clocks {
     lassign $entry iterm root
     lassign [pin_centre $iterm] x y
@@ -76,9 +153,19 @@ foreach entry $macro_clocks {
         if {$distance < $best_distance} { set best $net; set best_distance $distance }
     }
     $iterm connect $best
+    dict set hooked_nets [$best getName] $best
     incr hooked
 }
 puts "cts: $hooked SRAM clock pins hung on register leaf nets"
+
+# A macro clock pin and its wire doubled the load of a leaf, whose slew then reached 77 ps.
+# Those leaves get the largest buffer.
+set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+dict for {name net} $hooked_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster $leaf_master }
+    }
+}
 
 # TRUNK LAYERS
 # Clock nets above the last buffer level route on M6 and M7 only, at double width and spacing.
