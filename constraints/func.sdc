@@ -72,10 +72,16 @@ set_output_delay {*}[at_mean_arrival core_clk] -max 370 $east_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $east_outputs
 
 # AHB-LITE
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
+set ahb_word_address [lmap bit {2 3 4 5 6 7 8 9 10 11} { string cat "ahb_haddr\[" $bit "\]" }]
+set ahb_inputs [get_ports [concat {ahb_hsel ahb_htrans[1] ahb_hwrite ahb_hwdata[*] ahb_hready hresetn} $ahb_word_address]]
+set ahb_unread [get_ports {ahb_haddr[1] ahb_haddr[0] ahb_htrans[0] ahb_hsize[*]}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_input_delay {*}[at_mean_arrival hclk] -max 1000 $ahb_inputs
 set_input_delay {*}[at_mean_arrival hclk] -min 0 $ahb_inputs
+# The register file reads neither the byte address, the size nor htrans[0]. Against a reference pin a port
+# without loads counts as an unconstrained endpoint, so these keep the budget against the ideal clock.
+set_input_delay -clock hclk -max 1000 $ahb_unread
+set_input_delay -clock hclk -min 0 $ahb_unread
 set_output_delay {*}[at_mean_arrival hclk] -max 1000 $ahb_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0 $ahb_outputs
 

@@ -14,6 +14,24 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
+# Buffers on unread inputs (ahb_haddr[1:0] and others) drive nothing and left unconstrained
+# endpoints, so they are taken out again.
+set block [ord::get_db_block]
+set unread 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT"} continue
+    foreach iterm [[$port getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        set output [[$buffer findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} continue
+        odb::dbInst_destroy $buffer
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr unread
+    }
+}
+puts "place: $unread buffers on unread inputs removed"
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 
