@@ -58,7 +58,7 @@ set clock_leaf_layers M2-M5
 set stream_layers M2-M5
 
 # PLACEMENT
-set place_density 0.55
+set place_density 0.52
 
 # LOADING
 proc read_libraries {corner} {
