@@ -334,4 +334,4 @@ Where requests meet
 Test mode and scan
 ------------------
 
-``test_mode`` and ``scan_en`` are 0 in functional operation. In shift mode both clock ports carry the 100 MHz scan clock, ``test_mode`` is 1 and ``scan_en`` is 1. The layout holds 16 balanced scan chains from ``scan_in[k]`` to ``scan_out[k]``. A chain passes between the core_clk and hclk trees through a lockup latch. The chains invert data at every ASAP7 scan flop, since the flop has an inverting output only.
+``test_mode`` and ``scan_en`` are 0 in functional operation. While ``test_mode`` is 1 every clock gate is open, so the stream output is not defined, and ``test_mode`` may change only while ``core_rst_n`` is low or in scan. In shift mode both clock ports carry the 100 MHz scan clock, ``test_mode`` is 1 and ``scan_en`` is 1. The layout holds 16 balanced scan chains from ``scan_in[k]`` to ``scan_out[k]``. A chain passes between the core_clk and hclk trees through a lockup latch. The chains invert data at every ASAP7 scan flop, since the flop has an inverting output only.
