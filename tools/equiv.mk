@@ -1,0 +1,78 @@
+EQUIV_MK := $(lastword $(MAKEFILE_LIST))
+
+ifndef EQUIV_TOOL
+include tools/tools.mk
+endif
+
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= build/flow
+KIT_DIR ?= build/kit
+
+.PHONY: equiv equiv-bad
+
+# DESIGN
+EQUIV_DIR ?= build/eq
+EQUIV_IN := $(EQUIV_DIR)/in
+EQUIV_NETLIST ?= $(FLOW_DIR)/final.v
+EQUIV_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
+EQUIV_BOXES := fakeram_256x128 fakeregfile_64x64
+EQUIV_LIBS = $(sort $(wildcard $(KIT_DIR)/lib/SS/*.lib)) $(foreach box,$(EQUIV_BOXES),$(KIT_DIR)/lib/macros/$(box).lib)
+
+# Scan is held off in functional mode, and the chains' outputs have no counterpart in the RTL.
+EQUIV_CONSTANTS := scan_en=0 test_mode=0
+EQUIV_REMOVED_PORTS := scan_out
+
+# BUDGETS
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 780
+EQUIV_MEMORY_GB ?= 12
+export EQUIV_DIR EQUIV_TOOL EQUIV_THREADS EQUIV_WALL_S EQUIV_MEMORY_GB EQUIV_CONSTANTS EQUIV_REMOVED_PORTS
+
+# REFERENCE
+$(EQUIV_IN)/ref.v: $(DESIGN_JSON) $(EQUIV_RTL) $(EQUIV_MK) $(KIT_DIR)/manifest.txt
+	@mkdir -p $(@D)
+	@$(SYNTH_TOOL) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
+		$(addprefix --blackbox ,$(EQUIV_BOXES)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+		--threads $(EQUIV_THREADS) --findings $(EQUIV_IN)/ref.findings -o $@ $(EQUIV_RTL) \
+		> $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; rm -f $@; exit 1; }
+
+# SYNTHESIS STAGES
+# The hints come from synthesis with the settings of the flow's synth target. They only guide
+# the search, so a drift between the two slows the proof and never makes it pass.
+$(EQUIV_IN)/stages/ladder.txt: $(DESIGN_JSON) $(EQUIV_RTL) tools/synth.tcl tools/equiv_stages.tcl \
+		constraints/func.sdc $(KIT_DIR)/manifest.txt
+	@rm -rf $(EQUIV_IN)/stages
+	@mkdir -p $(EQUIV_IN)
+	@env DESIGN_JSON=$(DESIGN_JSON) NETLIST=$(EQUIV_DIR)/stages_netlist.v REPORT_DIR=$(EQUIV_DIR)/reports \
+		STAGES_DIR=$(EQUIV_IN)/stages THREADS=$(EQUIV_THREADS) \
+		KIT_LIBS="$(KIT_DIR)/lib/SS/*.lib" \
+		MACRO_LIBS="$(foreach box,$(EQUIV_BOXES),$(KIT_DIR)/lib/macros/$(box).lib)" \
+		SDC=constraints/func.sdc SDC_DIR=/opt/signoff \
+		DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*" \
+		SIGNOFF_MODE=func SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS \
+		$(SYNTH_TOOL) tools/equiv_stages.tcl > $(EQUIV_DIR)/stages.log 2>&1 \
+		|| { cat $(EQUIV_DIR)/stages.log; exit 1; }
+	@test -s $@ || { echo "equiv: synthesis wrote no stages" >&2; exit 1; }
+
+EQUIV_INPUTS := $(EQUIV_IN)/ref.v $(EQUIV_IN)/stages/ladder.txt
+EQUIV_RUN = env EQUIV_TOP=$(EQUIV_TOP) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_LIBS="$(EQUIV_LIBS)" tools/equiv_check.sh
+
+# CHECKS
+equiv: $(EQUIV_INPUTS)
+	@test -s $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST)" >&2; exit 1; }
+	@$(EQUIV_RUN) $(EQUIV_NETLIST) $(basename $(notdir $(EQUIV_NETLIST)))
+
+# The buffer or inverter driving one output swaps polarity, and the check must name that port.
+# Run it on a netlist that passes, or the rejection may come from elsewhere.
+EQUIV_BAD_EDIT := tests/cases/equiv/invert_output.py
+EQUIV_BAD_PORT := m_axis_tvalid
+
+equiv-bad: $(EQUIV_INPUTS)
+	@python3 $(EQUIV_BAD_EDIT) $(EQUIV_NETLIST) $(EQUIV_DIR)/bad_source.v $(EQUIV_BAD_PORT)
+	@$(EQUIV_RUN) $(EQUIV_DIR)/bad_source.v bad; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equiv-bad: the edited netlist was not rejected (exit $$status)" >&2; exit 1; fi; \
+	if ! grep -q "differ.*[ (]$(EQUIV_BAD_PORT)[ ,]" $(EQUIV_DIR)/out/bad.log; then \
+		echo "equiv-bad: rejected, but $(EQUIV_BAD_PORT) is not among the points that differ" >&2; exit 1; fi; \
+	echo "equiv-bad: the edited netlist was rejected at $(EQUIV_BAD_PORT), as it must be"
