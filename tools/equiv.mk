@@ -60,8 +60,14 @@ EQUIV_INPUTS := $(EQUIV_IN)/ref.v $(EQUIV_IN)/stages/ladder.txt
 EQUIV_RUN = env EQUIV_TOP=$(EQUIV_TOP) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_LIBS="$(EQUIV_LIBS)" tools/equiv_check.sh
 
 # CHECKS
+# A netlist older than the routed layout is left from an earlier run, and proving it would say
+# nothing of the current layout. Clear EQUIV_NEWER_THAN to prove an earlier netlist on purpose.
+EQUIV_NEWER_THAN ?= $(wildcard $(FLOW_DIR)/detail_route.odb)
+
 equiv: $(EQUIV_INPUTS)
 	@test -s $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST)" >&2; exit 1; }
+	@for layout in $(EQUIV_NEWER_THAN); do test $(EQUIV_NETLIST) -nt $$layout || \
+		{ echo "equiv: $(EQUIV_NETLIST) is older than $$layout, run the fill stage first" >&2; exit 1; }; done
 	@$(EQUIV_RUN) $(EQUIV_NETLIST) $(basename $(notdir $(EQUIV_NETLIST)))
 
 # The buffer or inverter driving one output swaps polarity, and the check must name that port.
