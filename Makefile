@@ -135,8 +135,8 @@ floorplan-check-bad: place
 		echo "floorplan check passed a bad floorplan" >&2; exit 1; \
 	else echo "floorplan check failed the bad floorplan, as it must"; fi
 
-picture: place
-	$(KLAYOUT) -zz -rd def=$(FLOW_DIR)/place.def -rd png=$(FLOW_DIR)/reports/place.png \
+picture: route
+	$(KLAYOUT) -zz -rd def=$(FLOW_DIR)/detail_route.def -rd png=$(FLOW_DIR)/reports/layout.png \
 		-rd platform=$(PLATFORM_DIR) -r scripts/picture.py
 
 clean-flow:
