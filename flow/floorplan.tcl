@@ -113,12 +113,13 @@ set register_pins [concat [port_names ahb_*] hclk hresetn]
 set test_pins [concat [port_names scan_*] test_mode core_rst_n]
 
 set die_top [expr {$die_height}]
-set centre [snap [expr {$die_width / 2}] 0.048]
+# Pins placed by hand sit on a track: M5 runs at 0.012 + k * 0.048 in x, M4 at 0.012 + k * 0.048 in y.
+set centre [expr {[snap [expr {$die_width / 2}] 0.048] + 0.012}]
 place_pin -pin_name core_clk -layer M5 -location [list $centre $die_top] -pin_size {0.024 0.192}
 
 # s_axis_tlast gates s_axis_tready through one gate inside 140 ps, so both pins sit side by side
 # in the middle band of the west edge.
-set band [snap [expr {($core_bottom + 84.0 + $core_top - $degree_height) / 2}] 0.048]
+set band [expr {[snap [expr {($core_bottom + 84.0 + $core_top - $degree_height) / 2}] 0.048] + 0.012}]
 place_pin -pin_name s_axis_tlast -layer M4 -location [list 0 $band] -pin_size {0.192 0.024}
 place_pin -pin_name s_axis_tready -layer M4 -location [list 0 [expr {$band + 0.384}]] -pin_size {0.192 0.024}
 set west_pins [lsearch -all -inline -not -regexp $west_pins {^s_axis_t(last|ready)$}]

@@ -30,7 +30,7 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set buffer_channel 10.0        ;# pin channel between the two macros of a pair
-set buffer_gap 0.0            ;# pairs stand back to back
+set buffer_gap 0.216          ;# between pairs, for M4 spacing of the abutting blockages
 set degree_channel 7.0
 set degree_gap 0.0
 set west_column 16.0           ;# input register column west of the macros
