@@ -9,6 +9,13 @@ read_constraints func slow
 set_routing_layers -signal $signal_layers -clock $signal_layers
 detailed_route -output_drc $work/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
     -or_seed 1 -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# Hold at the west inputs and the SRAM pins reads some 10 ps worse on extracted wires than
+# on the global route, so a few rounds of repair follow with incremental routing.
+repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -rounds 3
+drt::check_drc -output_file $work/reports/route_drc.rpt
+
 set violations 0
 if {[file exists $work/reports/route_drc.rpt]} {
     set channel [open $work/reports/route_drc.rpt r]

@@ -10,7 +10,7 @@ unset_case_analysis [get_ports test_mode]
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.2
 global_route -congestion_report_file $work/reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
