@@ -98,7 +98,12 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $copies clock gate copies"
 global_connect
+
+# Copies of the 26 window store gates fall on the same group centres, and their enable and
+# clock wires overflowed one global route cell there. Padding spreads them out.
+set_placement_padding -masters [$gate_master getName] -left 4 -right 4
 detailed_placement
+set_placement_padding -masters [$gate_master getName] -left 0 -right 0
 
 # CLOCK TREE
 # Leaves route on M2 to M5, so the tree is sized for M5 wire and SLVT buffers.

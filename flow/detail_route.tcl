@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_constraints func slow
 
 # DETAILED ROUTE
+file delete -force $work/reports/route_drc.rpt
 set_routing_layers -signal $signal_layers -clock $signal_layers
 detailed_route -output_drc $work/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
     -or_seed 1 -verbose 1

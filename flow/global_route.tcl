@@ -9,6 +9,8 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # GLOBAL ROUTE
+# The router writes no congestion report on a clean route, so an old one must not stand.
+file delete -force $work/reports/congestion.rpt $work/reports/congestion_final.rpt
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment M2-M7 0.2
 global_route -congestion_report_file $work/reports/congestion.rpt -verbose
