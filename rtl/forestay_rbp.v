@@ -145,7 +145,13 @@ module forestay_rbp #(
 
     wire         beat_ready = ready & ~(s_axis_tlast & hold_last);
 
-    assign s_axis_tready = beat_ready & rst_n;
+    // Both terms are formed from registers and the reset ahead of the port,
+    // so s_axis_tlast passes one complex gate: the path has about 60 ps at
+    // the slow corner once the clock derates are taken off the 115 ps budget.
+    wire         ready_any_beat = ready & ~hold_last & rst_n;
+    wire         ready_inner_beat = ready & rst_n;
+
+    assign s_axis_tready = ready_any_beat | (ready_inner_beat & ~s_axis_tlast);
 
     // The core's own accept and stall leave out the asynchronous reset term.
     // The registers that use them are in synchronous reset whenever rst_n is
