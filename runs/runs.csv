@@ -4,5 +4,5 @@ r02,1e9c43b,synthesis,16,70952,,-144,-57.5,,,,,r01_trial_synthesis.rst
 r03-A,185a1d6,placement,32,,135567,-413,,,,,,r03_first_layout.rst
 r03-B,185a1d6,placement,32,,136615,-25.2,-0.134,,,,,r03_first_layout.rst
 r03-C,185a1d6,placement,32,,128815,-15.5,-0.016,,,,,r03_first_layout.rst
-r03-D,772604a,placement,16,69844,96103,-9.9,-0.010,22.5,,,46996,r03_first_layout.rst
-r03-D,772604a,detail_route,16,69844,116457,-50.1,-0.050,-37.8,0,10,46996,r03_first_layout.rst
+r03-D,772604a,placement,16,69844,96103,-9.9,-0.010,22.5,,,46994,r03_first_layout.rst
+r03-D,772604a,detail_route,16,69844,116457,-50.1,-0.050,-37.8,0,10,46994,r03_first_layout.rst
