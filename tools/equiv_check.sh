@@ -19,7 +19,7 @@ job=$work/$name.yaml
 # NETLIST COPY
 remove_ports=()
 for port in $EQUIV_REMOVED_PORTS; do remove_ports+=(--remove-port "$port"); done
-python3 tools/equiv_netlist.py "$netlist" "$work/in/$name.v" "${remove_ports[@]}" || exit 5
+python3 tools/equiv_netlist.py "$netlist" "$work/in/$name.v" "${remove_ports[@]}" --merge-gate-copies || exit 5
 
 # JOB
 quoted() {

@@ -7,6 +7,8 @@ parser.add_argument("netlist")
 parser.add_argument("copy")
 parser.add_argument("--remove-port", action="append", default=[], metavar="NAME",
                     help="output port to turn into an internal wire")
+parser.add_argument("--merge-gate-copies", action="store_true",
+                    help="fold clock gates named NAME_copyN back into NAME")
 arguments = parser.parse_args()
 
 removed = set(arguments.remove_port)
@@ -47,9 +49,85 @@ for line in lines[header_end + 1:]:
         continue
     output.append(line)
 
+# CLOCK GATE COPIES
+# Clock tree synthesis copies a clock gate next to each group of its registers, and the check
+# finds no register relation across the copies. A copy is folded into its original only where
+# every input traces through buffers and an even number of inverters to the same net as the original's, so the fold keeps the logic unchanged.
+def fold_gate_copies(lines):
+    text = "".join(lines)
+    instance = re.compile(r"^ (\w+) (\\\S+ |\S+) *\(([^;]*)\);\n", re.MULTILINE)
+    connection = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^(){}\s,]+)\s*\)")
+    buffer_input = {}
+    inverter_input = {}
+    gates = {}
+    for match in instance.finditer(text):
+        cell, name = match.group(1), match.group(2).strip()
+        pins = {pin: net.strip() for pin, net in connection.findall(match.group(3))}
+        if cell.startswith("BUF") and "Y" in pins and "A" in pins:
+            buffer_input[pins["Y"]] = pins["A"]
+        elif cell.startswith("INV") and "Y" in pins and "A" in pins:
+            inverter_input[pins["Y"]] = pins["A"]
+        elif cell.startswith("ICG"):
+            gates[name] = (match.start(), match.end(), pins)
+
+    # The source of a net is the first driver that is neither a buffer nor an inverter,
+    # and whether an odd number of inverters lies between.
+    def source(net):
+        inverted = False
+        while True:
+            if net in buffer_input:
+                net = buffer_input[net]
+            elif net in inverter_input:
+                net = inverter_input[net]
+                inverted = not inverted
+            else:
+                return net, inverted
+
+    renamed = {}
+    spans = []
+    for name, (start, end, pins) in gates.items():
+        original = re.sub(r"_copy\d+$", "", name)
+        if original == name:
+            continue
+        if original not in gates:
+            sys.exit(f"{arguments.netlist}: clock gate {name} has no original {original}")
+        original_pins = gates[original][2]
+        for pin in ("CLK", "ENA", "SE"):
+            if source(pins[pin]) != source(original_pins[pin]):
+                sys.exit(f"{arguments.netlist}: {name} pin {pin} comes from {source(pins[pin])}, "
+                         f"{original} from {source(original_pins[pin])} (net, inverted)")
+        renamed[pins["GCLK"]] = original_pins["GCLK"]
+        spans.append((start, end))
+
+    kept = []
+    position = 0
+    for start, end in sorted(spans):
+        kept.append(text[position:start])
+        position = end
+    kept.append(text[position:])
+    text = "".join(kept)
+
+    def rename(match):
+        net = match.group(2).strip()
+        if net not in renamed:
+            return match.group(0)
+        target = renamed[net]
+        return f".{match.group(1)}({target}{' ' if target.startswith(chr(92)) else ''})"
+
+    text = connection.sub(rename, text)
+    declaration = re.compile(r"^ wire (\\\S+ |\S+);\n", re.MULTILINE)
+    text = declaration.sub(lambda match: "" if match.group(1).strip() in renamed else match.group(0), text)
+    return text.splitlines(keepends=True), len(spans)
+
+
+folded = 0
+if arguments.merge_gate_copies:
+    output, folded = fold_gate_copies(output)
+
 if declared != removed:
     sys.exit(f"{arguments.netlist}: no output declaration of {', '.join(sorted(removed - declared))}")
 
 with open(arguments.copy, "w") as copy:
     copy.writelines(output)
-print(f"{arguments.copy}: ports removed {len(removed)}, cells without pins dropped {dropped_cells}")
+print(f"{arguments.copy}: ports removed {len(removed)}, cells without pins dropped {dropped_cells}, "
+      f"clock gate copies folded {folded}")
