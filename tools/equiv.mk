@@ -8,7 +8,7 @@ DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
 KIT_DIR ?= build/kit
 
-.PHONY: equiv equiv-bad
+.PHONY: equiv equiv-bad equiv-fold-bad
 
 # DESIGN
 EQUIV_DIR ?= build/eq
@@ -82,3 +82,15 @@ equiv-bad: $(EQUIV_INPUTS)
 	if ! grep -q "differ.*[ (]$(EQUIV_BAD_PORT)[ ,]" $(EQUIV_DIR)/out/bad.log; then \
 		echo "equiv-bad: rejected, but $(EQUIV_BAD_PORT) is not among the points that differ" >&2; exit 1; fi; \
 	echo "equiv-bad: the edited netlist was rejected at $(EQUIV_BAD_PORT), as it must be"
+
+# A clock gate copy whose enable comes from another net must not be folded into its original.
+EQUIV_FOLD_BAD_EDIT := tests/cases/equiv/rewire_gate_copy.py
+
+equiv-fold-bad:
+	@mkdir -p $(EQUIV_DIR)
+	@python3 $(EQUIV_FOLD_BAD_EDIT) $(EQUIV_NETLIST) $(EQUIV_DIR)/fold_bad_source.v
+	@if python3 tools/equiv_netlist.py $(EQUIV_DIR)/fold_bad_source.v $(EQUIV_DIR)/fold_bad.v \
+		--merge-gate-copies > $(EQUIV_DIR)/fold_bad.log 2>&1; then \
+		echo "equiv-fold-bad: a rewired clock gate copy was folded" >&2; exit 1; fi; \
+	grep -q "pin ENA comes from" $(EQUIV_DIR)/fold_bad.log || { cat $(EQUIV_DIR)/fold_bad.log; exit 1; }; \
+	echo "equiv-fold-bad: the rewired clock gate copy was refused, as it must be"

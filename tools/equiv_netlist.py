@@ -52,13 +52,14 @@ for line in lines[header_end + 1:]:
 # CLOCK GATE COPIES
 # Clock tree synthesis copies a clock gate next to each group of its registers, and the check
 # finds no register relation across the copies. A copy is folded into its original only where
-# every input traces through buffers and an even number of inverters to the same net as the original's, so the fold keeps the logic unchanged.
+# every input traces to the same source as the original's, so the fold keeps the logic unchanged.
 def fold_gate_copies(lines):
     text = "".join(lines)
     instance = re.compile(r"^ (\w+) (\\\S+ |\S+) *\(([^;]*)\);\n", re.MULTILINE)
     connection = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^(){}\s,]+)\s*\)")
     buffer_input = {}
     inverter_input = {}
+    logic_driver = {}
     gates = {}
     for match in instance.finditer(text):
         cell, name = match.group(1), match.group(2).strip()
@@ -69,10 +70,15 @@ def fold_gate_copies(lines):
             inverter_input[pins["Y"]] = pins["A"]
         elif cell.startswith("ICG"):
             gates[name] = (match.start(), match.end(), pins)
+        elif "Y" in pins:
+            function = re.sub(r"x\d*(p\d+)?f?_ASAP7_75t_\w+$", "", cell)
+            inputs = tuple(pins[pin] for pin in sorted(pins) if pin != "Y")
+            logic_driver[pins["Y"]] = (function, inputs)
 
     # The source of a net is the first driver that is neither a buffer nor an inverter,
-    # and whether an odd number of inverters lies between.
-    def source(net):
+    # and whether an odd number of inverters lies between. Repair can also copy the gates
+    # that make an enable, so a few levels of logic are compared by cell function and inputs.
+    def source(net, depth=6):
         inverted = False
         while True:
             if net in buffer_input:
@@ -80,8 +86,15 @@ def fold_gate_copies(lines):
             elif net in inverter_input:
                 net = inverter_input[net]
                 inverted = not inverted
+            elif net in logic_driver and depth > 0:
+                function, inputs = logic_driver[net]
+                return (function, tuple(source(pin, depth - 1) for pin in inputs)), inverted
             else:
                 return net, inverted
+
+    def describe(net):
+        root, inverted = source(net, 0)
+        return f"the inverse of {root}" if inverted else root
 
     renamed = {}
     spans = []
@@ -94,8 +107,8 @@ def fold_gate_copies(lines):
         original_pins = gates[original][2]
         for pin in ("CLK", "ENA", "SE"):
             if source(pins[pin]) != source(original_pins[pin]):
-                sys.exit(f"{arguments.netlist}: {name} pin {pin} comes from {source(pins[pin])}, "
-                         f"{original} from {source(original_pins[pin])} (net, inverted)")
+                sys.exit(f"{arguments.netlist}: {name} pin {pin} comes from {describe(pins[pin])}, "
+                         f"{original} from {describe(original_pins[pin])}")
         renamed[pins["GCLK"]] = original_pins["GCLK"]
         spans.append((start, end))
 
