@@ -130,6 +130,11 @@ def fold_gate_copies(lines):
     text = connection.sub(rename, text)
     declaration = re.compile(r"^ wire (\\\S+ |\S+);\n", re.MULTILINE)
     text = declaration.sub(lambda match: "" if match.group(1).strip() in renamed else match.group(0), text)
+
+    # A copy's clock net left anywhere else, such as in a concatenation, would be undriven now.
+    left = renamed.keys() & set(token.strip() for token in re.findall(r"\\\S+ |[A-Za-z_][\w$]*", text))
+    if left:
+        sys.exit(f"{arguments.netlist}: clock nets of folded copies still in use: {', '.join(sorted(left)[:5])}")
     return text.splitlines(keepends=True), len(spans)
 
 
