@@ -146,12 +146,19 @@ module forestay_rbp #(
     wire         beat_ready = ready & ~(s_axis_tlast & hold_last);
 
     // Both terms are formed from registers and the reset ahead of the port,
-    // so s_axis_tlast passes one complex gate: the path has about 60 ps at
-    // the slow corner once the clock derates are taken off the 115 ps budget.
-    wire         ready_any_beat = ready & ~hold_last & rst_n;
-    wire         ready_inner_beat = ready & rst_n;
+    // so s_axis_tlast passes one gate. The path has about 60 ps at the slow
+    // corner once the clock derates are taken off its 115 ps budget, and the
+    // gate is a kit cell because synthesis would otherwise fold the reset
+    // term into it. s_axis_tready = ready_any | (ready_inner & ~s_axis_tlast).
+    wire         ready_any_n = ~(ready & ~hold_last & rst_n);
+    wire         ready_inner_n = ~(ready & rst_n);
 
-    assign s_axis_tready = ready_any_beat | (ready_inner_beat & ~s_axis_tlast);
+    OAI21x1_ASAP7_75t_R u_ready_gate (
+        .A1 (s_axis_tlast),
+        .A2 (ready_inner_n),
+        .B  (ready_any_n),
+        .Y  (s_axis_tready)
+    );
 
     // The core's own accept and stall leave out the asynchronous reset term.
     // The registers that use them are in synchronous reset whenever rst_n is
