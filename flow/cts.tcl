@@ -112,8 +112,8 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
     -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_size 32 -distance_between_buffers 80 -apply_ndr none
 
-# Each SRAM clock pin joins the nearest net that clocks registers on its tree, so that it is
-# clocked with them. Nets that feed clock gates are passed over, since they sit higher in the tree.
+# Each SRAM is clocked at the level of the nearest leaf that clocks registers on its tree.
+# Nets that feed clock gates are passed over, since they sit higher in the tree.
 proc tree_of {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver ""
@@ -141,8 +141,11 @@ foreach net [clock_nets] {
     lassign [$driver getLocation] x y
     dict lappend leaves [tree_of $net] [list $net $x $y]
 }
+# A macro clock pin and its wire on a register leaf had doubled the load there (77 ps of slew),
+# so each macro gets a buffer of its own at its clock pin, fed from the net of that leaf's buffer.
+set macro_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set macro_buffers {}
 set hooked 0
-set hooked_nets {}
 foreach entry $macro_clocks {
     lassign $entry iterm root
     lassign [pin_centre $iterm] x y
@@ -157,20 +160,27 @@ foreach entry $macro_clocks {
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} { set best $net; set best_distance $distance }
     }
-    $iterm connect $best
-    dict set hooked_nets [$best getName] $best
+    set macro [[$iterm getInst] getName]
+    if {![dict exists $macro_buffers $macro]} {
+        set leaf_buffer ""
+        foreach leaf_iterm [$best getITerms] {
+            if {[$leaf_iterm isOutputSignal]} { set leaf_buffer [$leaf_iterm getInst] }
+        }
+        set index [dict size $macro_buffers]
+        set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
+        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        set macro_net [odb::dbNet_create $block clknet_macro_$index]
+        $macro_net setSigType CLOCK
+        [$buffer findITerm Y] connect $macro_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set macro_buffers $macro $macro_net
+    }
+    $iterm connect [dict get $macro_buffers $macro]
     incr hooked
 }
-puts "cts: $hooked SRAM clock pins hung on register leaf nets"
-
-# A macro clock pin and its wire doubled the load of a leaf, whose slew then reached 77 ps.
-# Those leaves get the largest buffer.
-set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-dict for {name net} $hooked_nets {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster $leaf_master }
-    }
-}
+global_connect
+puts "cts: $hooked SRAM clock pins on [dict size $macro_buffers] buffers beside register leaves"
 
 # TRUNK LAYERS
 # Clock nets above the last buffer level route on M6 and M7 only, at double width and spacing.
