@@ -6,6 +6,10 @@ EQUIV_TOOL ?= eqcheck
 
 THREADS ?= 8
 
+# Four-state simulation of a file list (the project's own checks).
+SIMULATE_THREADS ?= 4
+SIMULATE = $(SIM_TOOL) sim --threads $(SIMULATE_THREADS)
+
 # Synthesis reads its settings from the environment (see synth.tcl).
 SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 
