@@ -12,7 +12,6 @@ CHECK_REPORTS := $(CHECKS_DIR)/reports
 CHECK_THREADS ?= 4
 OPENROAD ?= openroad
 PYTHON ?= python3
-SIMULATE ?= $(SIM_TOOL) sim --threads $(CHECK_THREADS)
 export PLATFORM_DIR KIT_DIR
 
 CHECK_RUN := checks/run.sh
