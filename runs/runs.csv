@@ -6,3 +6,8 @@ r03-B,185a1d6,placement,32,,136615,-25.2,-0.134,,,,,r03_first_layout.rst
 r03-C,185a1d6,placement,32,,128815,-15.5,-0.016,,,,,r03_first_layout.rst
 r03-D,772604a,placement,16,69844,96103,-9.9,-0.010,22.5,,,46994,r03_first_layout.rst
 r03-D,772604a,detail_route,16,69844,116457,-50.1,-0.050,-37.8,0,10,46994,r03_first_layout.rst
+r04-A,c837f39,cts,16,,106201,-26.6,-0.192,-4.3,,,46994,r04_clock_tree_and_closure.rst
+r04-B,c837f39,detail_route,16,,108077,-8.2,-0.022,-11.6,1,6,46994,r04_clock_tree_and_closure.rst
+r04-C,c837f39,detail_route,16,,109450,-18.4,-0.018,-8.6,0,0,46994,r04_clock_tree_and_closure.rst
+r04-D,c837f39,detail_route,16,,108382,-19.1,-0.019,-8.7,0,0,46994,r04_clock_tree_and_closure.rst
+r04-E,3a0110c,detail_route,16,,108539,-19.4,-0.019,-10.5,0,0,46994,r04_clock_tree_and_closure.rst
