@@ -11,3 +11,4 @@ r04-B,c837f39,detail_route,16,,108077,-8.2,-0.022,-11.6,1,6,46994,r04_clock_tree
 r04-C,c837f39,detail_route,16,,109450,-18.4,-0.018,-8.6,0,0,46994,r04_clock_tree_and_closure.rst
 r04-D,c837f39,detail_route,16,,108382,-19.1,-0.019,-8.7,0,0,46994,r04_clock_tree_and_closure.rst
 r04-E,3a0110c,detail_route,16,,108539,-19.4,-0.019,-10.5,19,0,46994,r04_clock_tree_and_closure.rst
+so1,3a0110c,signoff,16,69749,108539,0.0,0.0,-77.2,0,0,46847,so1_signoff.rst
