@@ -18,19 +18,38 @@ SDC := constraints/func.sdc constraints/shift.sdc
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # Every stage target runs its step only when the contents of its inputs changed.
-.PHONY: ci all kit synth floorplan pdn taps scan_swap global_place scan_stitch place \
+.PHONY: ci ci-function signoff all kit synth floorplan pdn taps scan_swap global_place scan_stitch place \
 	cts global_route detail_route fill gds views route final early \
 	floorplan-check floorplan-check-bad picture clean-flow versions
 
 all: final
 
 # Landing checks of the flow: through detailed routing, then the early sign-off and the floorplan check.
+# LANDING CHECKS
+# Every step runs even after a failure, and the last line counts them.
+CI_OUT := build/signoff/ci
+CI_STEPS := ci-function fill equiv equiv-bad early floorplan-check floorplan-check-bad
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) route
-	$(MAKE) early
-	$(MAKE) floorplan-check
-	$(MAKE) floorplan-check-bad
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)
+
+# SIGN-OFF
+# The whole run, then the project's own checks on the same layout.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN)
+	$(MAKE) checks
+	$(MAKE) equiv
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -144,3 +163,4 @@ clean-flow:
 
 # PROJECT CHECKS
 -include checks/checks.mk
+-include tools/equiv.mk
