@@ -1,5 +1,6 @@
 include = "signoff/forestay_rbp.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/flow/synth.v"
