@@ -39,7 +39,7 @@ The first whole run of the sign-off command took the routed layout of run r04-E 
 
 Causes, as far as the reports show them:
 
-- Mode func meets setup and hold at every corner. The flow's own figure of -19.4 ps on ``s_axis_tlast`` to ``s_axis_tready`` (r04-E) comes from loading both corners in one session.
+- Mode func meets setup and hold at every corner. The flow's own figure of -19.4 ps on ``s_axis_tlast`` to ``s_axis_tready`` (r04-E) probably comes from its loading both corners in one session under the slow corner's derates, which the sign-off run does not do.
 - Mode shift times the core_clk and hclk trees as one scan clock, so the crossings, which have no hold check in mode func, need hold there. The flow repairs hold in mode func only. ``core_rst_n`` has the 3.0 ns shift budget against a 10 ns clock, which leaves the reset synchronizer's removal check 77 ps short.
 - The IR drop peaks at a degree macro. The grid reaches the macros' M4 pins only through M5 straps and is fed over 13 M9 pin shapes a net. The next grid needs a denser macro grid and more M9 pins.
 - The M4 spacing markers sit in the 0.216 um gap that r04-C opened between buffer macro pairs to clear the router's own M4 spacing.
