@@ -66,7 +66,7 @@ def fold_gate_copies(lines):
         pins = {pin: net.strip() for pin, net in connection.findall(match.group(3))}
         if cell.startswith("BUF") and "Y" in pins and "A" in pins:
             buffer_input[pins["Y"]] = pins["A"]
-        elif cell.startswith("INV") and "Y" in pins and "A" in pins:
+        elif cell.startswith(("INV", "CKINV")) and "Y" in pins and "A" in pins:
             inverter_input[pins["Y"]] = pins["A"]
         elif cell.startswith("ICG"):
             gates[name] = (match.start(), match.end(), pins)
