@@ -40,9 +40,10 @@ CELL_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavou
 .PHONY: checks checks-bad check-scan-shift check-xprop check-figures check-clock-layers \
 	check-transition check-clock-skew check-layout-input \
 	check-scan-shift-bad check-xprop-bad check-figures-bad check-clock-layers-bad \
-	check-transition-bad check-clock-skew-bad
+	check-transition-bad check-clock-skew-bad check-macro-pin-spacing check-macro-pin-spacing-bad
 
-CHECK_TARGETS := check-scan-shift check-xprop check-figures check-clock-layers check-transition check-clock-skew
+CHECK_TARGETS := check-scan-shift check-xprop check-figures check-clock-layers check-transition check-clock-skew \
+	check-macro-pin-spacing
 
 # Every check runs on the same layout, and the target fails at the end if any of them failed.
 checks:
@@ -150,6 +151,23 @@ check-transition-bad: check-layout-input
 	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_EDIT=$(CASES)/heavy_data_net.tcl \
 		CHECK_REPORT=$(CHECKS_DIR)/bad/transition.rpt \
 		$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/transition.log data_slew_max_ps $(CHECK_OPENROAD) checks/transition.tcl
+
+# M4 SPACING AT THE TILE BUFFER MACROS
+# Stand-in while the sign-off deck's M4.S.2 markers stay open: each must lie between a signal pin
+# and its own supply rail inside the kit's abstract of fakeram_256x128. It reads the markers of the
+# last whole sign-off run, so it runs after one, on the layout that the run took.
+SIGNOFF_DRC ?= build/signoff/forestay_rbp/drc/violations.txt
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+check-macro-pin-spacing:
+	@$(CHECK_RUN) $(CHECK_REPORTS)/macro_pin_spacing.log \
+		$(PYTHON) checks/macro_pin_spacing.py $(SIGNOFF_DRC) $(ROUTED_DEF) $(MACRO_LEF)
+
+check-macro-pin-spacing-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@cat $(SIGNOFF_DRC) $(CASES)/stray_m4_marker.txt > $(CHECKS_DIR)/bad/violations.txt
+	@$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/macro_pin_spacing.log m4_markers_of_the_layout \
+		$(PYTHON) checks/macro_pin_spacing.py $(CHECKS_DIR)/bad/violations.txt $(ROUTED_DEF) $(MACRO_LEF)
 
 # CLOCK SKEW AND INSERTION DELAY
 check-clock-skew: check-layout-input
