@@ -197,11 +197,28 @@ foreach net [clock_nets] {
 }
 puts "cts: $trunk trunk nets on $clock_trunk_layers"
 
+# CLOCK SINKS STAY
+# Repair after the tree moved single registers away from their leaves: one window-store register
+# stood 28 um from its leaf buffer, and sign-off read 79.8 ps of clock slew at TT on it (run r06).
+# Registers, clock gates and latches keep the places that the tree was built for; the last stage
+# releases them again.
+set locked 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} break
+        $inst setPlacementStatus LOCKED
+        incr locked
+        break
+    }
+}
+puts "cts: $locked clock sinks locked in place"
+
 # TIMING AFTER THE TREE
-set ::clock_tree_built 1
-read_constraints func slow
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+read_scenes
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

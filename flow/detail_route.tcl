@@ -2,8 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_two_corners
 read_stage global_route
-set ::clock_tree_built 1
-read_constraints func slow
+read_scenes
 
 # DETAILED ROUTE
 file delete -force $work/reports/route_drc.rpt
@@ -14,7 +13,8 @@ detailed_route -output_drc $work/reports/route_drc.rpt -bottom_routing_layer M1 
 # REPAIR ON EXTRACTED WIRES
 # Hold at the west inputs and the SRAM pins reads some 10 ps worse on extracted wires than
 # on the global route, so a few rounds of repair follow with incremental routing.
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -rounds 3
+repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -rounds 3 \
+    -design_args {-slew_margin 15 -cap_margin 15}
 drt::check_drc -output_file $work/reports/route_drc.rpt
 
 set violations 0
@@ -30,6 +30,11 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
+# The clock sinks locked after the tree are released.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
 save_stage detail_route 1

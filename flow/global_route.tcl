@@ -2,11 +2,8 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_two_corners
 read_stage cts
-set ::clock_tree_built 1
-read_constraints func slow
+read_scenes
 set_dont_use $dont_use
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 
 # GLOBAL ROUTE
 # The router writes no congestion report on a clean route, so an old one must not stand.
@@ -17,7 +14,9 @@ global_route -congestion_report_file $work/reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
-repair_design
+# Slew at SS read up to 123 ps in sign-off where the flow saw none over 90 (run r06), so the
+# repair keeps 15% of each limit in hand.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

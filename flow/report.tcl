@@ -1,5 +1,7 @@
 # Sourced by the stages that report timing; STAGE names the result.
 set report_file $work/reports/$stage.rpt
+# Repair leaves the test controls free in mode func at SS; reports hold them low, as sign-off does.
+if {[info exists ::multi_mode]} { set_mode func_slow }
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -116,16 +116,49 @@ proc require {key ok message} {
     exit 1
 }
 
-# Loads the slow and the fast corner for the stages that repair hold. The SDC's derates are
-# the slow corner's, so hold repair keeps a margin for the fast corner's lower early derate.
-set hold_margin 12
+# Loads the slow and the fast libraries for the stages that time the clock tree; read_scenes
+# then times each mode at each of the two corners with that corner's own derates.
+set hold_margin 10
 proc read_two_corners {} {
     global tech_lef cell_lefs macro_lefs
-    define_corners slow fast
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-    foreach lib [corner_libs SS] { read_liberty -corner slow $lib }
-    foreach lib [corner_libs FF] { read_liberty -corner fast $lib }
+    foreach lib [lsort -unique [concat [corner_libs SS] [corner_libs FF]]] { read_liberty $lib }
+}
+
+# Four scenes, as sign-off times them one at a time: modes func and shift at SS and at FF.
+# Mode shift times core_clk and hclk as one scan clock, so the crossings between the two trees
+# and the asynchronous reset need hold there, which mode func leaves out.
+set scenes {func_slow func slow SS func_fast func fast FF shift_slow shift slow SS shift_fast shift fast FF}
+proc read_scenes {} {
+    global kit scenes
+    set ::clock_tree_built 1
+    foreach {scene mode role corner} $scenes {
+        set_mode $scene
+        define_scene $scene -mode $scene -liberty [corner_libs $corner]
+    }
+    foreach {scene mode role corner} $scenes {
+        set ::env(SIGNOFF_MODE) $mode
+        set ::env(SIGNOFF_ROLE) $role
+        set ::env(SIGNOFF_CORNER) $corner
+        read_sdc -mode $scene [file join $::env(PROJECT_ROOT) constraints $mode.sdc]
+        # The flow's own timer gives the two port budgets on s_axis_tlast to s_axis_tready no
+        # common-path credit, though both count from one reference register, so it reads the
+        # clock derates twice: 55 ps at SS, which leaves that path a hold window above its setup
+        # window. Its hold repair then padded the path and broke setup by 47 ps (run r05). Sign-off
+        # times the path with the credit (output hold +43.5 ps and setup +31.5 ps at SS in run so1),
+        # so the flow leaves hold on this one path to sign-off and still repairs its setup.
+        set_mode $scene
+        set_false_path -hold -from [get_ports s_axis_tlast] -to [get_ports s_axis_tready]
+    }
+    # Both modes hold scan_en and test_mode constant, so no scene saw the slew on their buffer
+    # trees, and sign-off's SS slew check read up to 123 ps there (run r06). At SS in mode func the
+    # two are left free, as at placement: repair then sizes those trees and times the scan paths.
+    set_mode func_slow
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    source $kit/setRC.tcl
+    set ::multi_mode 1
 }
 
 # Nets of the clock network that drive no register, macro or gate: the trunk.
