@@ -74,6 +74,11 @@ synth: kit
 
 # LAYOUT STAGES
 # stage NAME, PREVIOUS RESULT, EXTRA INPUTS
+# The stages that time the layout fail on a miss that signoff/pending does not list. Only the keys
+# of that list decide, so a stage is redone when a key comes or goes, not when a reason is reworded.
+PENDING_KEYS := $(FLOW_DIR)/pending_keys.txt
+$(shell mkdir -p $(FLOW_DIR) && { grep -v '^\#' signoff/pending 2>/dev/null | awk 'NF {print $$1}'; true; } > $(PENDING_KEYS))
+
 define layout_stage
 	@$(STAGE) $(1) $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).log \
 		flow/$(1).tcl $(SETTINGS) $(2) $(3) -- \
@@ -99,16 +104,16 @@ scan_stitch: global_place
 	$(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb)
 
 place: scan_stitch
-	$(call layout_stage,place,$(FLOW_DIR)/scan_stitch.odb,$(SDC) flow/report.tcl $(wildcard signoff/pending))
+	$(call layout_stage,place,$(FLOW_DIR)/scan_stitch.odb,$(SDC) flow/report.tcl $(PENDING_KEYS))
 
 cts: place
-	$(call layout_stage,cts,$(FLOW_DIR)/place.odb,$(SDC) flow/report.tcl $(wildcard signoff/pending))
+	$(call layout_stage,cts,$(FLOW_DIR)/place.odb,$(SDC) flow/report.tcl $(PENDING_KEYS))
 
 global_route: cts
-	$(call layout_stage,global_route,$(FLOW_DIR)/cts.odb,$(SDC) flow/report.tcl $(wildcard signoff/pending))
+	$(call layout_stage,global_route,$(FLOW_DIR)/cts.odb,$(SDC) flow/report.tcl $(PENDING_KEYS))
 
 detail_route: global_route
-	$(call layout_stage,detail_route,$(FLOW_DIR)/global_route.odb,$(SDC) flow/report.tcl $(wildcard signoff/pending))
+	$(call layout_stage,detail_route,$(FLOW_DIR)/global_route.odb,$(SDC) flow/report.tcl $(PENDING_KEYS))
 
 fill: detail_route
 	$(call layout_stage,fill,$(FLOW_DIR)/detail_route.odb)
