@@ -92,9 +92,13 @@ check-scan-shift-bad:
 
 # X-PROPAGATION
 # The RTL and the synthesized netlist, each from every register at X.
+# Kit cells that the RTL instantiates by name (the clock gate, the s_axis_tready gate).
+RTL_KIT_CELLS = $(sort $(shell grep -ho '\b[A-Za-z0-9]*_ASAP7_75t_[A-Z]*\b' $(RTL_FILES)))
+
 check-xprop:
 	@mkdir -p $(CHECKS_DIR)/xprop/rtl $(CHECKS_DIR)/xprop/synth
-	@$(PYTHON) checks/cell_models.py --cells ICGx1_ASAP7_75t_R --liberty $(CELL_LIBS) -o $(CHECKS_DIR)/xprop/rtl/cells.v
+	@test -n "$(RTL_KIT_CELLS)" || { echo "check-xprop: no kit cell found in the RTL" >&2; exit 1; }
+	@$(PYTHON) checks/cell_models.py --cells $(RTL_KIT_CELLS) --liberty $(CELL_LIBS) -o $(CHECKS_DIR)/xprop/rtl/cells.v
 	@printf "%s\n" $(abspath $(RTL_FILES) $(MACRO_MODELS) $(CHECKS_DIR)/xprop/rtl/cells.v checks/xprop_tb.sv) \
 		> $(CHECKS_DIR)/xprop/rtl/files.f
 	@cd $(CHECKS_DIR)/xprop/rtl && $(abspath $(CHECK_RUN)) xprop_rtl.log $(SIMULATE) -f files.f --top xprop_tb
