@@ -75,9 +75,10 @@ synth: kit
 # LAYOUT STAGES
 # stage NAME, PREVIOUS RESULT, EXTRA INPUTS
 # The stages that time the layout fail on a miss that signoff/pending does not list. Only the keys
-# of that list decide, so a stage is redone when a key comes or goes, not when a reason is reworded.
+# of the flow's own items (flow-*) decide, so a stage is redone when one of them comes or goes, not
+# when a reason is reworded or a sign-off item changes.
 PENDING_KEYS := $(FLOW_DIR)/pending_keys.txt
-$(shell mkdir -p $(FLOW_DIR) && { grep -v '^\#' signoff/pending 2>/dev/null | awk 'NF {print $$1}'; true; } > $(PENDING_KEYS))
+$(shell mkdir -p $(FLOW_DIR) && { awk '$$1 ~ /^flow-/ {print $$1}' signoff/pending 2>/dev/null; true; } > $(PENDING_KEYS))
 
 define layout_stage
 	@$(STAGE) $(1) $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).log \

@@ -101,10 +101,10 @@ The architecture plan was reviewed against the requirements alone before design 
 Results
 -------
 
-- DR1 to DR6, DR9, DR10 and S1 to S5: the ten bench runs pass in the whole sign-off run so1, with 256 cycles a tile and a worst latency of 46 cycles in ``test=tiles``. The mutants that survived the first draw are now caught, except one in the ingest's hand-over flags, which the ports cannot show.
-- DR7: the sdc check passes in run so1, and hold at FF passes on every SRAM input in mode func.
-- DR8: not met. The densest 30 um region is 65% at placement (run r04-E), and the floorplan check lists it as open.
-- DR11: the tap rule passes in the early run on the placed DEF and in the placement check of run so1.
-- F1: mode func passes setup and hold at every corner in run so1. The flow's own timing, which loads both corners in one session, still shows -19.4 ps on this path (run r04-E).
+- DR1 to DR6, DR9, DR10 and S1 to S5: the ten bench runs pass in the whole sign-off runs so1 and so2, with 256 cycles a tile and a worst latency of 46 cycles in ``test=tiles``. The mutants that survived the first draw are now caught, except one in the ingest's hand-over flags, which the ports cannot show.
+- DR7: the sdc check passes in runs so1 and so2, and hold at FF passes on every SRAM input in mode func.
+- DR8: not met. The densest 30 um region is 75% at placement in run r08 (65% in r04-E), in the pin channel between a pair of tile buffer macros, and the floorplan check lists it as open.
+- DR11: the tap rule passes in the early run on the placed DEF and in the placement check of runs so1 and so2.
+- F1: mode func passes setup and hold at every corner in runs so1 and so2. The gate is now fixed beside the two pins, and the path is three cells, 54.9 ps at SS (run r08). The flow's own timer gives the two port budgets no common-path credit and reads -1.4 ps after the tree; after routing it reads the path as met.
 
 Not covered by either review: the clock tree and its trunk layers, the power grid in detail, scan stitching and the crossing structure after layout. These are covered by the first full layout and its sign-off run.

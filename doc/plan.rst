@@ -197,9 +197,9 @@ The outline is computed from the synthesized netlist until RTL freeze: the core 
 Power grid
 ----------
 
-M1 and M2 rails follow the rows. M5 (10.8 um pitch), M6 (10.8 um) and M7 (21.6 um) straps carry the current up to an M8 and M9 mesh of 1.6 um straps at 21.6 um, and the supply pins are the M9 straps. The macros get M5 straps of their own over their M4 pins. Vias between M6 and M7 and above use the cut pitches that the kit's spacing rules need.
+M1 and M2 rails follow the rows. M5, M6 and M7 straps at 10.8 um carry the current up to an M8 and M9 mesh of 1.6 um straps at 10.8 um, and the supply pins are the M9 straps. The tile buffer macros get one M5 strap a net every 5.4 um over their M4 rails, joined to the M6 straps that run on over them, so that signals can still cross the south half on M6 and M7. The degree macros along the north edge, which draw the most current of any cell (about 7.4 mW each in the workload), get a denser grid of their own: M5 every 1.08 um, M6 and M7 every 2.16 um, joined to M8. Macro grids keep 0.3 um clear above and below each macro, so that the core straps still reach the row beside it. Vias between M6 and M7 and above use the cut pitches that the kit's spacing rules need.
 
-The drop limit is 2.5% of the supply on each rail. This block is one flat level, so it takes the whole limit, measured from its M9 pins. The accelerator's own grid above the pins is budgeted at the next level, where the drops add. At full rate the macros take 8 x 5 + 16 x 1.5 = 64 mW, and the logic at about 2 to 3 W/mm2 over 0.047 mm2 adds roughly 100 to 140 mW, which the mesh above carries to every strap.
+The drop limit is 2.5% of the supply on each rail. This block is one flat level, so it takes the whole limit, measured from its M9 pins. The accelerator's own grid above the pins is budgeted at the next level, where the drops add. The plan took the macros at 8 x 5 + 16 x 1.5 = 64 mW at full rate. Their Liberty views give 212.6 mW of the 279.1 mW that the workload draws (run so2), most of it in the sixteen degree macros on the north edge, which is why those carry the dense macro grid. The mesh above carries the rest of the current to every strap.
 
 Automotive set-up and constraints
 ---------------------------------

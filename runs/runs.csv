@@ -12,3 +12,8 @@ r04-C,c837f39,detail_route,16,,109450,-18.4,-0.018,-8.6,0,0,46994,r04_clock_tree
 r04-D,c837f39,detail_route,16,,108382,-19.1,-0.019,-8.7,0,0,46994,r04_clock_tree_and_closure.rst
 r04-E,3a0110c,detail_route,16,,108539,-19.4,-0.019,-10.5,19,0,46994,r04_clock_tree_and_closure.rst
 so1,3a0110c,signoff,16,69749,108539,0.0,0.0,-77.2,0,0,46847,so1_signoff.rst
+r05,uncommitted,detail_route,16,69773,107822,-55.3,-0.205,1.3,26,32,46847,r05_modes_grid_and_ports.rst
+r06,uncommitted,detail_route,16,69773,106809,-7.9,-0.010,-17.1,5,0,46847,r05_modes_grid_and_ports.rst
+r07,uncommitted,placement,16,69773,100389,-53.9,-4.501,17.4,,,46847,r05_modes_grid_and_ports.rst
+r08,67f3ba5,detail_route,16,69773,106368,0.8,0.0,9.3,35,0,46847,r05_modes_grid_and_ports.rst
+so2,67f3ba5,signoff,16,69749,106368,10.3,0.0,8.6,0,0,46847,so2_signoff.rst
