@@ -32,6 +32,8 @@ digest=$( {
 } | sha256sum | cut -d' ' -f1 )
 
 if [ -e "$result" ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
+    # The stamp's date says when the result was last found current, for checks that compare dates.
+    touch "$stamp"
     echo "$name: inputs unchanged, kept $result"
     exit 0
 fi

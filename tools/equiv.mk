@@ -60,14 +60,17 @@ EQUIV_INPUTS := $(EQUIV_IN)/ref.v $(EQUIV_IN)/stages/ladder.txt
 EQUIV_RUN = env EQUIV_TOP=$(EQUIV_TOP) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_LIBS="$(EQUIV_LIBS)" tools/equiv_check.sh
 
 # CHECKS
-# A netlist older than the routed layout is left from an earlier run, and proving it would say
-# nothing of the current layout. Clear EQUIV_NEWER_THAN to prove an earlier netlist on purpose.
+# A netlist left from an earlier run would say nothing of the current layout. The fill stage writes
+# final.v, and its stamp is renewed whenever that stage runs or finds its inputs unchanged, so the
+# stamp must be no older than the routed layout. A kept stage does not rewrite final.v, so its own
+# date says nothing. Clear EQUIV_NEWER_THAN to prove an earlier netlist on purpose.
 EQUIV_NEWER_THAN ?= $(wildcard $(FLOW_DIR)/detail_route.odb)
+EQUIV_STAMP ?= $(FLOW_DIR)/stamps/fill.sha256
 
 equiv: $(EQUIV_INPUTS)
 	@test -s $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST)" >&2; exit 1; }
-	@for layout in $(EQUIV_NEWER_THAN); do test $(EQUIV_NETLIST) -nt $$layout || \
-		{ echo "equiv: $(EQUIV_NETLIST) is older than $$layout, run the fill stage first" >&2; exit 1; }; done
+	@for layout in $(EQUIV_NEWER_THAN); do test -e $(EQUIV_STAMP) && test ! $(EQUIV_STAMP) -ot $$layout || \
+		{ echo "equiv: the fill stage has not run on $$layout, run it first" >&2; exit 1; }; done
 	@$(EQUIV_RUN) $(EQUIV_NETLIST) $(basename $(notdir $(EQUIV_NETLIST)))
 
 # The buffer or inverter driving one output swaps polarity, and the check must name that port.
