@@ -6,6 +6,8 @@ cells = 164000
 
 [limits]
 ir_drop_pct = 2.5
+# Requirements, automotive set-up: 50 ps on clock nets (the command reads registers' clock pins at the typical corner)
+clock_slew_ps = 50
 
 [timing]
 max_slew_ns = 0.090
@@ -84,3 +86,9 @@ max = 256
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48
+
+# OUTLINE
+# Frozen with the RTL at 58% starting utilization: die 275.83 x 173.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 47813
