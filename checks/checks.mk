@@ -148,11 +148,12 @@ check-clock-layers-bad:
 
 # TRANSITION
 check-transition: check-layout-input
-	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_REPORT=$(CHECK_REPORTS)/transition.rpt \
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_REPORT=$(CHECK_REPORTS)/transition.rpt CHECK_SPEF=$(CHECK_REPORTS)/SS.spef \
 		$(CHECK_RUN) $(CHECK_REPORTS)/transition.log $(CHECK_OPENROAD) checks/transition.tcl
 
 check-transition-bad: check-layout-input
-	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_EDIT=$(CASES)/heavy_data_net.tcl \
+	@mkdir -p $(CHECKS_DIR)/bad
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_EDIT=$(CASES)/heavy_data_net.tcl CHECK_SPEF=$(CHECKS_DIR)/bad/SS.spef \
 		CHECK_REPORT=$(CHECKS_DIR)/bad/transition.rpt \
 		$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/transition.log data_slew_max_ps $(CHECK_OPENROAD) checks/transition.tcl
 
@@ -176,10 +177,12 @@ check-macro-pin-spacing-bad:
 # CLOCK SKEW AND INSERTION DELAY
 check-clock-skew: check-layout-input
 	@status=0; for corner in SS TT FF; do \
-		CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=$$corner $(CHECK_RUN) $(CHECK_REPORTS)/clock_skew_$$corner.log \
+		CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$(CHECK_REPORTS)/$$corner.spef \
+			$(CHECK_RUN) $(CHECK_REPORTS)/clock_skew_$$corner.log \
 			$(CHECK_OPENROAD) checks/clock_skew.tcl || status=1; \
 	done; exit $$status
 
 check-clock-skew-bad: check-layout-input
-	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_EDIT=$(CASES)/unbalanced_clock.tcl \
+	@mkdir -p $(CHECKS_DIR)/bad
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_EDIT=$(CASES)/unbalanced_clock.tcl CHECK_SPEF=$(CHECKS_DIR)/bad/SS.spef \
 		$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/clock_skew.log hclk_skew_ps_SS $(CHECK_OPENROAD) checks/clock_skew.tcl

@@ -31,6 +31,14 @@ if {$clock_wire ne "NULL"} {
     set parasitics "extracted from the routed wires"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # Timing reads extracted wires only from a SPEF: straight after extraction every pin saw its
+    # driver's slew, as if the nets had no wire.
+    if {![info exists ::env(CHECK_SPEF)]} {
+        puts "no CHECK_SPEF given for the extracted parasitics"
+        exit 2
+    }
+    write_spef $::env(CHECK_SPEF)
+    read_spef $::env(CHECK_SPEF)
 } else {
     set parasitics "estimated from a global route (not routed)"
     set_routing_layers -signal M2-M7 -clock M2-M7
