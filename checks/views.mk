@@ -1,5 +1,3 @@
-VIEWS_MK := $(lastword $(MAKEFILE_LIST))
-
 ifndef PNR
 include tools/tools.mk
 endif
