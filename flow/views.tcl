@@ -143,10 +143,10 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_um [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
 
-# Every layer in use is blocked over the die, and the pins and supply straps are cut out of nothing.
-# The writer's blockages reach 0.096 um past the die and cover the implant layers and M9 as
-# well, so they are clipped to the die, and only M1 to M8 keep one. M9 holds nothing but the
-# supply pins, which the top's grid lands on.
+# The abstract blocks each layer in use over the whole die, beside pins copied from the layout.
+# Its blockages reach 0.096 um past the die and cover the implant layers and M9 too, so they are
+# clipped to the die and kept on M1 to M8 only. M9 holds nothing but the supply pins, which the
+# top's grid lands on.
 set lef $views/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef
 set channel [open $lef r]
