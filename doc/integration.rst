@@ -1,12 +1,207 @@
 Integration notes
 =================
 
-The accelerator carries four Forestay-RBP blocks, one for each sparse-convolution cluster. Each is one hard macro with its own pins, supply straps and timing views. These notes cover what the top needs to place, connect, time and test it. The ports and registers are specified in the Forestay-RBP interface.
+The accelerator carries four Forestay-RBP blocks, one for each sparse-convolution cluster. Each is one hard macro with its own pins, supply straps and timing views, and the top places, connects, times and tests it without rerunning our flow. The ports and registers are specified in the Forestay-RBP interface, and the internal structure in the Forestay-RBP plan.
+
+Figures marked r08 come from layout run r08, which sign-off run so2 signed off. The layout has changed since (see Outline), so those figures must be refreshed from the final layout, whose views ``make views`` rebuilds.
+
+Outline
+-------
+
+The block is 1.6 times as wide as it is high, long west to east. Since r08 the die has become 275.832 x 172.260 um (r08: 275.832 x 173.340 um), with the core at 1.080, 0.540 to 274.752, 171.720 um. The tile buffer macro row now stands 2.16 um above the core's south edge, over a routing channel without rows, and the pin channel between the two macros of a buffer pair is 16 um (10 um in r08).
+
+Pins
+----
+
+Signals use M1 to M7. West and east pins are on M4 and north pins on M5, 0.024 um wide and reaching 0.084 um in from the edge. The south edge has no pins. ``core_clk``, ``s_axis_tlast`` and ``s_axis_tready`` are placed by hand, 0.192 um long and centred on the edge, so they reach 0.096 um beyond the outline. The other pins are placed by edge region, so their exact positions move between layouts and the abstract is the reference.
+
+.. list-table:: Pin map (spans from r08, in um from the south-west corner)
+   :header-rows: 1
+   :widths: 10 40 12 38
+
+   * - Edge
+     - Pins
+     - Layer
+     - Place
+   * - west
+     - ``s_axis_tdata[511:0]``, ``s_axis_tvalid``
+     - M4
+     - anywhere on the edge, r08 at 49.9 to 110.4 above the south edge
+   * - west
+     - ``s_axis_tlast``, ``s_axis_tready``
+     - M4
+     - side by side, 0.384 apart, midway between the tile buffer row and the degree row (r08 at 114.684 and 115.068)
+   * - east
+     - ``m_axis_tdata[511:0]``, ``m_axis_tuser[166:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+     - M4
+     - anywhere on the edge, r08 at 12.1 to 121.6 above the south edge
+   * - north
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``, ``core_rst_n``
+     - M5
+     - 0.30 to 0.66 of the width from the west edge (82.7 to 182.0)
+   * - north
+     - ``core_clk``
+     - M5
+     - at the centre, 137.964
+   * - north
+     - ``ahb_*``, ``hclk``, ``hresetn``
+     - M5
+     - 0.68 to 0.98 of the width from the west edge (187.6 to 270.3)
+   * - M9
+     - ``VDD``, ``VSS``
+     - M9
+     - straps over the whole core (see Supply)
+
+Placing the four copies
+-----------------------
+
+Each copy sits between the neighbor-search unit of its cluster on its west side and the gather-GEMM-scatter engine of the same cluster on its east side, so that both 512-bit streams stay short. We ask for these rules:
+
+- Place each copy in R0, since the abstract declares no symmetry. MY and R180 would also swap the west and east edges.
+- The neighbors' stream pins should face the block's spans in the pin map, at the same heights and in the same order, so that the M4 wires run straight across.
+- ``s_axis_tlast`` and ``s_axis_tready`` form the one combinational path through the block (see Clocks and budgets). The neighbor-search unit's register for ``s_axis_tlast`` and its capture register for ``s_axis_tready`` should sit nearest those two pins.
+- Place the copies so that the block's M9 straps fall on the top's M9 grid (see Supply).
+
+Halo and keep-outs
+------------------
+
+The abstract blocks M1 to M8 over the whole die, so no top wire passes through the block below M9. M9 over the block holds the supply straps, and we keep it for the top's grid. The block's own cells keep 1.08 um from the west and east edges and 0.54 um from the north and south edges, and three of its pins reach 0.096 um beyond the outline. The top should keep a placement halo of at least 1 um around the block, so that its wires leave the 515 west and 682 east M4 pins straight.
+
+Supply
+------
+
+The supply pins are the block's M9 straps, 1.6 um wide and running over the core height. Each net has one strap every 10.8 um. In r08 the 26 VSS straps start at x = 2.28 um and the 25 VDD straps at x = 4.88 um (left edges), 2.6 um east of each VSS strap. M8 and M9 carry only the power grid inside the block.
+
+The top lands its grid on every strap, either with its own M9 straps on the same pitch and offsets, which merge with them, or with vias from the layer above. A copy's x position must then keep the block's straps on the top's 10.8 um grid. Sign-off computes the static drop with every strap held at the supply, so a strap left unfed raises the drop inside the block.
+
+The IR-drop limit is 2.5% per rail inside the block, measured from its M9 pins. The top budgets its own drop down to those pins separately, because the two add. Sign-off run so2 (r08) read 2.11% on VDD and 2.01% on VSS, and 279.1 mW on the workload at TT, of which 212.6 mW is in the macros' Liberty views. The top should budget that power for each copy, and the hand-over report Power gives the figures of the latest run.
+
+Clocks and budgets
+------------------
+
+``core_clk`` is 740.7 ps and ``hclk`` 2.5 ns, and the two are asynchronous. Every port is timed against one of them, and no port path crosses from one to the other, so the top may declare the two asynchronous for this block.
+
+Port budgets count from a reference register near the mean clock arrival at the block's registers. The table gives the budgets, which sign-off holds the block to, and the top must meet the rest of the period on its side.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max, min (ps)
+     - Output max, min (ps)
+   * - west: ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` in, ``s_axis_tready`` out
+     - core_clk
+     - 300, 0
+     - 300, 0
+   * - east: ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tlast`` out
+     - core_clk
+     - 370, 0
+     - 370, 0
+   * - AHB: ``ahb_*`` and ``hresetn`` in, ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp`` out
+     - hclk
+     - 1000, 0
+     - 1000, 0
+   * - ``scan_in`` in, ``scan_out`` out, in functional mode
+     - core_clk
+     - 300, 0
+     - 300, 0
+   * - every port in shift mode
+     - scan_clk
+     - 3000, 0
+     - 3000, 0
+
+``s_axis_tlast`` gates ``s_axis_tready`` through one gate inside the block, so this path takes both west budgets: 740.7 - 300 - 300 - 25 ps of uncertainty leaves 115.7 ps for the block.
+
+The top's clock tree delivers ``core_clk`` to the block's pin, and the reference register then sees it after the insertion delay below. The neighbor-search and scatter registers on the stream ports should see the same arrival as the reference register. Timed with the models, the top gets this right by itself, because the setup, hold and clock-to-output arcs count from the clock pin.
+
+.. list-table:: Clock arrival at the reference register, early and late (r08, in ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 236.4, 292.7
+     - 184.7, 214.3
+     - 151.6, 182.3
+   * - ``hclk``
+     - 81.3, 102.7
+     - 63.7, 75.5
+     - 53.0, 64.5
+
+The spread of the block's port registers around the mean arrival, and the arrivals over every register, are given per corner in the hand-over report Clocks.
+
+Resets
+------
+
+Both resets are active low, independent, and may be applied alone or together in either order. The effect of each is given in the Forestay-RBP interface, Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Assertion
+     - Release
+   * - ``core_rst_n``
+     - 16 core_clk cycles
+     - asynchronous, and forces ``s_axis_tready`` low at once
+     - through a three-stage synchronizer inside the block
+   * - ``hresetn``
+     - 4 hclk cycles
+     - synchronous to ``hclk``, under the AHB budget
+     - synchronous to ``hclk``, with no synchronizer
+   * - both
+     - the longer of the two
+     - as above
+     - as above
+
+After either reset the register file sends the configuration to the core, and ``s_axis_tready`` stays low until the core holds it, so the west side needs no extra wait. The top should drive ``core_rst_n`` glitch-free, from a register. Its paths inside the block are bounded to one core_clk period by ``set_max_delay -ignore_clock_latency``, with the port taken at the core_clk edge, and that bound had 112 ps of slack at SS (r08). The timing model does not carry this bound, so the top must time its own reset path to the pin against it, with the netlist and parasitics.
+
+Crossings
+---------
+
+Every crossing between ``core_clk`` and ``hclk`` is inside the block: the configuration as held data qualified by a synchronized request, the status counters as snapshots, and the request and acknowledge levels through synchronizers. They are bounded to one core_clk period and signed off in the block. The top adds no crossing constraint for them.
+
+Test
+----
+
+In functional mode ``test_mode`` and ``scan_en`` are 0. ``test_mode`` may change only while ``core_rst_n`` is low or in scan.
+
+In shift mode ``test_mode`` and ``scan_en`` are 1, and both clock pins carry the same 100 MHz scan clock. Sign-off times shift with the scan clock arriving at both pins at once, so the top should feed both from one point with little skew between them. The block holds 16 chains from ``scan_in[k]`` to ``scan_out[k]``, which the top stitches to its own chains or brings to pins. The chains begin and end on core_clk registers, and a lockup latch sits where a chain passes between the core_clk and hclk trees.
+
+ASAP7's scan flop shifts out at its inverting output, so a chain inverts once for each flop on it, and the pattern generator must use each chain's parity. The scan chain view lists every chain with its length, lockup latches and parity, and every cell in shift order.
+
+.. list-table:: Scan chains (r08)
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Lockup latches
+     - Inverting
+   * - 0, 5
+     - 1706
+     - 0
+     - no
+   * - 10
+     - 1706
+     - 2
+     - no
+   * - 8, 9, 11, 12
+     - 1707
+     - 2 each
+     - yes
+   * - 1 to 4, 6, 7, 13 to 15
+     - 1707
+     - 0
+     - yes
 
 Hand-off views
 --------------
 
-``make final`` rebuilds every view from a clean checkout. All of them land in ``build/flow``.
+``make final`` rebuilds every view from a clean checkout, and ``make views`` rebuilds them from the current layout. They land in ``build/flow/views``. The abstract, the timing models, the mode SDCs and the scan chain list begin with a line naming the sha256 of the ``final.def`` that they were written from.
 
 .. list-table::
    :header-rows: 1
@@ -14,39 +209,51 @@ Hand-off views
    * - View
      - File
    * - layout
-     - ``forestay_rbp.gds``, ``final.def``
+     - ``forestay_rbp.gds``, ``forestay_rbp.def``
    * - abstract
-     - ``views/forestay_rbp.lef``
+     - ``forestay_rbp.lef``
    * - timing model, one per corner
-     - ``views/forestay_rbp.SS.lib``, ``.TT.lib``, ``.FF.lib``
+     - ``forestay_rbp.SS.lib``, ``.TT.lib``, ``.FF.lib``
    * - netlist
-     - ``views/forestay_rbp.v``
+     - ``forestay_rbp.v``
    * - parasitics, one per corner
-     - ``views/forestay_rbp.SS.spef``, ``.TT.spef``, ``.FF.spef``
-   * - constraints
-     - ``views/forestay_rbp.sdc``, and the mode files ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``forestay_rbp.SS.spef``, ``.TT.spef``, ``.FF.spef``
+   * - constraints of each mode
+     - ``forestay_rbp.func.sdc``, ``forestay_rbp.shift.sdc``
+   * - scan chains
+     - ``forestay_rbp.scan_chains.txt``
 
-Each timing model is written in a session with only its own corner loaded, so the fast model never carries the slow clock-to-output. The models are written from the same SDC as the layout, so their arcs include the BUFx2 and BUFx4 port drivers that the SDC assumes. At the top, subtract about 25 ps from the clock arcs or time flat, because the top's own buffers drive these pins.
+The abstract and the three timing models are also kept under ``views/`` in the repository (``make views-copy``), and the sign-off run compares them with the views that it rebuilds.
 
-Placement and pins
-------------------
+Two checks hold the views to the layout:
 
-The block is 1.6 times as wide as it is high. The pair stream enters on the west edge and leaves on the east edge, on M4 and M5. The register bus, the resets, the scan ports and ``core_clk`` (at the centre) are on the north edge. The block should be placed with its west edge facing the neighbor-search unit and its east edge facing the gather-GEMM-scatter engine, so that both 512-bit streams stay short. Signals use M1 to M7. M8 and M9 carry only the power grid, and the supply pins are the M9 straps, so the top's grid can land on them from above.
+- ``make check-model-timing`` puts each timing model into a one-instance wrapper and times it against the flat routed block at the same corner, per port group for setup and hold and for the east and west clock-to-output. A model may read at most 2 ps more optimistic and 8 ps more pessimistic than the flat block.
+- ``make check-lef-pins`` compares the abstract's size, pins, supply straps and blockages with the final DEF.
 
-Clocks and resets
------------------
+The hand-over reports (Timing, Transition, Clocks, Power, Scan chains, and DRC and LVS) are generated from each whole sign-off run by ``make handover-reports RUN=id``. Each names the sign-off run and the layout that it describes.
 
-- ``core_clk`` is 740.7 ps, ``hclk`` 2.5 ns, and the two are asynchronous. Shift mode runs both at 100 MHz from one scan clock.
-- The port budgets count from the mean clock arrival at the block's registers: west 300 ps in and out, east 370 ps in and out, AHB 1.0 ns in and out. The top's tree must deliver ``core_clk`` so that the neighbor-search and scatter registers see the same arrival, and the timing model gives the block's insertion delay.
-- ``core_rst_n`` may be asserted at any time and must stay low for at least 16 core_clk cycles. ``hresetn`` is synchronous to ``hclk`` and must stay low for at least four hclk cycles. Either may be applied alone.
-- After either reset the block needs a few hclk cycles to move its configuration into the core. ``s_axis_tready`` stays low until then, so the west side needs no extra wait.
+Timing models
+-------------
 
-Test
-----
+Each timing model is written in a session with only its own corner loaded, from the functional SDC without its port drivers (``set_driving_cell`` is left out). The arcs therefore count from the block's pins, and the top's own buffers are timed on the top's side.
 
-``test_mode`` is 1 and ``scan_en`` selects shift in scan mode. Both clock ports must carry the scan clock then. The block holds 16 balanced chains from ``scan_in[k]`` to ``scan_out[k]``, which the top stitches to its own chains or brings to pins. ASAP7's scan flop has an inverting output, so a chain inverts its data once for each flop, and the pattern generator must use each chain's parity.
+- Delay arcs and checks carry the corner's cell derates (early and late: SS 0.95 and 1.12, TT 0.95 and 1.05, FF 0.91 and 1.05). The top must not derate the model instance again.
+- Setup and hold arcs are tables over 0 to 90 ps of clock and data transition, and the input pins carry a max_transition of 85 to 90 ps. Clock-to-output arcs are tables over 0 to 90 ps of clock transition and 0.14 to 184 fF of load. Output pins carry a max_capacitance of 92.16 fF (a few 184.32 fF).
+- The models cover functional mode only. With ``scan_en`` and ``test_mode`` at 0 the scan ports have no arcs. Shift mode is timed at the top with the netlist, the parasitics and the shift SDC.
+- The 740.7 ps bound on ``core_rst_n`` is a ``set_max_delay -ignore_clock_latency``, which the model does not hold. Flat, that bound has 112 ps of slack at SS (r08). See Resets.
 
-Power
------
+.. list-table:: Clock pin loads (r08)
+   :header-rows: 1
 
-The IR-drop limit is 2.5% per rail inside the block, measured from its M9 pins. The top budgets its own drop down to those pins separately, because the two add. Assume 5 mW for each of the eight 256x128 macros and 1.5 mW for each of the sixteen 64x64 macros at full rate, and the logic power of the sign-off run's workload.
+   * - Pin
+     - SS (fF)
+     - TT (fF)
+     - FF (fF)
+   * - ``core_clk``
+     - 3.88
+     - 4.07
+     - 4.37
+   * - ``hclk``
+     - 2.67
+     - 2.86
+     - 3.16
