@@ -9,7 +9,6 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # OUTLINE
-# The core is sized from the synthesized netlist until the outline is frozen.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,21 +20,32 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {round($core_width / ($site_width * 4)) * $site_width * 4}]
-set margin [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+lassign $die_outline die_left die_bottom die_width die_height
+lassign $core_outline margin_x margin_y core_right_edge core_top_edge
+set core_area [expr {($core_right_edge - $margin_x) * ($core_top_edge - $margin_y)}]
+set starting_utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "outline: die %.2f x %.2f um (%.3f:1), cells %.1f um2, macros %.1f um2, starting utilization %.3f" \
+    $die_width $die_height [expr {$die_width / $die_height}] $cell_area $macro_area $starting_utilization]
+lassign $utilization_range lowest highest
+require flow-floorplan-utilization [expr {$starting_utilization >= $lowest && $starting_utilization <= $highest}] \
+    [format "the netlist fills %.3f of the frozen core, outside %s" $starting_utilization $utilization_range]
 
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+initialize_floorplan -site $site -die_area $die_outline -core_area $core_outline
 source $platform/openRoad/make_tracks.tcl
+
+# The frozen outline must come out exactly, whatever the netlist.
+proc box_um {box} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {double($value) / $dbu}] }
+}
+set die_built [box_um [$block getDieArea]]
+set core_built [box_um [$block getCoreArea]]
+set die_frozen [lmap value $die_outline { format %.3f $value }]
+set core_frozen [lmap value $core_outline { format %.3f $value }]
+require flow-floorplan-frozen [expr {$die_built eq $die_frozen && $core_built eq $core_frozen}] \
+    "die $die_built and core $core_built, frozen $die_frozen and $core_frozen"
+require flow-floorplan-area [expr {$die_width * $die_height <= $die_area_limit}] \
+    [format "die %.1f um2 over %.1f" [expr {$die_width * $die_height}] $die_area_limit]
 
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
@@ -70,15 +80,23 @@ proc place_pair {first second x y channel} {
 }
 
 # Buffer macros: one row on the south edge, pair k holds slots 2k and 2k+1 of both halves.
-set x [expr {$core_left + $west_column}]
+# The row stands a few rows above the core edge, so that wires from one pin channel to the
+# next pass beneath the macros in a channel that no cell takes.
+set buffer_bottom [expr {$core_bottom + $buffer_lift}]
+set buffer_row_start [expr {[snap [expr {$core_left + $west_column}] $site_width]}]
+set x $buffer_row_start
 for {set k 0} {$k < 4} {incr k} {
     set half_a [find_macro $buffer_macro u_ram_a$k]
     set half_b [find_macro $buffer_macro u_ram_b$k]
     set x [snap $x $site_width]
-    set width [place_pair $half_a $half_b $x $core_bottom $buffer_channel]
+    set width [place_pair $half_a $half_b $x $buffer_bottom $buffer_channel]
     set x [expr {$x + $width + $buffer_gap}]
 }
 set buffer_row_end $x
+set buffer_height [expr {[[[find_macro $buffer_macro u_ram_a0] getMaster] getHeight] / double($dbu)}]
+set buffer_top [expr {$buffer_bottom + $buffer_height}]
+set channel [odb::dbBlockage_create $block [expr {round($buffer_row_start * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round($buffer_row_end * $dbu)}] [expr {round($buffer_bottom * $dbu)}]]
 
 # Degree macros: one row on the north edge, pair k is bank k of both halves.
 set degree_height [expr {[[[find_macro $degree_macro u_count_a0] getMaster] getHeight] / double($dbu)}]
@@ -95,8 +113,35 @@ set degree_row_end $x
 # Rows stop a halo short of every macro, which keeps cells off the macro edges.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-puts [format "macros: buffer row ends at %.1f um, degree row at %.1f um of %.1f" \
-    $buffer_row_end $degree_row_end $core_right]
+# The rows under the buffer row go, so that the channel there holds wires only.
+set channel_left [expr {round($buffer_row_start * $dbu)}]
+set channel_right [expr {round($buffer_row_end * $dbu)}]
+set channel_top [expr {round($buffer_bottom * $dbu)}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $channel_top || [$box xMax] <= $channel_left || [$box xMin] >= $channel_right} continue
+    set name [$row getName]
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    lassign [list [$box xMin] [$box xMax] [$box yMin]] row_left row_right row_bottom
+    odb::dbRow_destroy $row
+    incr removed
+    set west_sites [expr {($channel_left - $row_left) / $site_dbu}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $row_site $row_left $row_bottom $orient HORIZONTAL $west_sites $site_dbu
+    }
+    set east_start [expr {$row_left + int(ceil(double($channel_right - $row_left) / $site_dbu)) * $site_dbu}]
+    set east_sites [expr {($row_right - $east_start) / $site_dbu}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $row_site $east_start $row_bottom $orient HORIZONTAL $east_sites $site_dbu
+    }
+}
+require flow-floorplan-channel [expr {$removed > 0}] "no rows found under the buffer row"
+
+puts [format "macros: buffer row ends at %.1f um, degree row at %.1f um of %.1f, %d rows cut under the buffer row" \
+    $buffer_row_end $degree_row_end $core_right $removed]
 
 # PINS
 proc port_names {pattern} {
@@ -119,7 +164,7 @@ place_pin -pin_name core_clk -layer M5 -location [list $centre $die_top] -pin_si
 
 # s_axis_tlast gates s_axis_tready through one gate inside 140 ps, so both pins sit side by side
 # in the middle band of the west edge.
-set band [expr {[snap [expr {($core_bottom + 84.0 + $core_top - $degree_height) / 2}] 0.048] + 0.012}]
+set band [expr {[snap [expr {($buffer_top + $core_top - $degree_height) / 2}] 0.048] + 0.012}]
 place_pin -pin_name s_axis_tlast -layer M4 -location [list 0 $band] -pin_size {0.192 0.024}
 place_pin -pin_name s_axis_tready -layer M4 -location [list 0 [expr {$band + 0.384}]] -pin_size {0.192 0.024}
 set west_pins [lsearch -all -inline -not -regexp $west_pins {^s_axis_t(last|ready)$}]

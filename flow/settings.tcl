@@ -24,12 +24,17 @@ proc corner_libs {corner} {
 }
 
 # FLOORPLAN
-set utilization 0.58
-set aspect 1.6                 ;# width over height
+# The outline was frozen with the RTL at 58% starting utilization. The die is 1.6:1, which took
+# two rows off the north and south margins of the first outline (275.832 x 173.340 um).
+set die_outline {0.0 0.0 275.832 172.260}
+set core_outline {1.080 0.540 274.752 171.720}
+set die_area_limit 47813.0     ;# um2
+set utilization_range {0.55 0.60}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set buffer_channel 10.0        ;# pin channel between the two macros of a pair
+set buffer_channel 16.0        ;# pin channel between the two macros of a pair
+set buffer_lift 2.160          ;# routing channel under the buffer row, free of cells
 set buffer_gap 0.216          ;# between pairs, for M4 spacing of the abutting blockages
 set degree_channel 7.0
 set degree_gap 0.0

@@ -19,6 +19,7 @@ set region_size 30.0           ;# um, square regions for the density map
 set region_limit 0.58          ;# placed cells over free area in one region, about 55%
 set halo 1.0                   ;# um kept free around each macro
 set flush 0.1                  ;# um, macros snap to the M4 tracks
+set south_channel 3.0          ;# um, most that the buffer row may stand above the core edge
 set chain_count 16
 set trunk_layers {M6 M7}
 set top_signal_layer 7
@@ -106,12 +107,16 @@ foreach inst $macros {
 }
 set worst 0.0
 set worst_key ""
+set all_used 0.0
+set all_free 0.0
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set key [list $column $row]
         set free [expr {$step_x * $step_y - ([info exists blocked($key)] ? $blocked($key) : 0.0)}]
         if {$free < 0.25 * $step_x * $step_y} continue
         set density [expr {([info exists used($key)] ? $used($key) : 0.0) / $free}]
+        set all_used [expr {$all_used + ([info exists used($key)] ? $used($key) : 0.0)}]
+        set all_free [expr {$all_free + $free}]
         if {$density > $worst} { set worst $density; set worst_key $key }
         if {$density > $region_limit} {
             fail [format "region %s at %.1f, %.1f um is %.0f%% full" $key \
@@ -119,7 +124,8 @@ for {set column 0} {$column < $columns} {incr column} {
         }
     }
 }
-note [format "densest region %s at %.0f%% (%d x %d regions)" $worst_key [expr {100 * $worst}] $columns $rows]
+note [format "densest region %s at %.0f%% (%d x %d regions), %.0f%% over all of them" $worst_key [expr {100 * $worst}] \
+    $columns $rows [expr {100 * $all_used / $all_free}]]
 
 # MACROS: PLACES, ORIENTATION, KEEP-OUTS
 proc macro_named {pattern} {
@@ -127,8 +133,20 @@ proc macro_named {pattern} {
     foreach inst $macros { if {[regexp $pattern [$inst getName]]} { return $inst } }
     return ""
 }
+# A buffer macro may stand above the south edge only over a channel that holds no row.
+proc rows_under {inst} {
+    global block
+    set box [$inst getBBox]
+    set count 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= [$box yMin] || [$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+        incr count
+    }
+    return $count
+}
 proc check_pair {first second edge channel_text} {
-    global core flush
+    global core flush south_channel
     if {$first eq "" || $second eq ""} { fail "missing macro of pair $channel_text"; return }
     if {[$first getOrient] ne "MY" || [$second getOrient] ne "R0"} {
         fail "$channel_text: orientations [$first getOrient] and [$second getOrient], expected MY and R0 (pins facing)"
@@ -138,7 +156,9 @@ proc check_pair {first second edge channel_text} {
     if {[$left xMax] >= [$right xMin]} { fail "$channel_text: no channel between the pair" }
     foreach inst [list $first $second] {
         set box [$inst getBBox]
-        if {$edge eq "south" && abs([um [expr {[$box yMin] - [$core yMin]}]]) > $flush} { fail "[$inst getName] is not on the south edge" }
+        set lift [um [expr {[$box yMin] - [$core yMin]}]]
+        if {$edge eq "south" && ($lift < -$flush || $lift > $south_channel + $flush)} { fail "[$inst getName] is not on the south edge" }
+        if {$edge eq "south" && $lift > $flush && [rows_under $inst]} { fail "[$inst getName] has rows under it" }
         if {$edge eq "north" && abs([um [expr {[$box yMax] - [$core yMax]}]]) > $flush} { fail "[$inst getName] is not on the north edge" }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "[$inst getName] is not fixed" }
     }
