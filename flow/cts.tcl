@@ -106,11 +106,14 @@ detailed_placement
 set_placement_padding -masters [$gate_master getName] -left 0 -right 0
 
 # CLOCK TREE
-# Leaves route on M2 to M5, so the tree is sized for M5 wire and SLVT buffers.
+# Leaves route on M2 to M5, so the tree is sized for M5 wire and SLVT buffers. Clusters are held
+# to 30 um across, also behind the clock gate copies: a leaf of 12 registers spread over 53 um read
+# 63.5 ps at TT in sign-off (so2), and a gate copy's 32 registers up to 35 um from its one buffer
+# 57.8 ps. At 20 um, and 60 um between buffers, the tree grew a level and setup lost 57 ps.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
     -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-    -sink_clustering_size 32 -distance_between_buffers 80 -apply_ndr none
+    -sink_clustering_size 32 -sink_clustering_max_diameter 30 -distance_between_buffers 80 -apply_ndr none
 
 # Each SRAM is clocked at the level of the nearest leaf that clocks registers on its tree.
 # Nets that feed clock gates are passed over, since they sit higher in the tree.
