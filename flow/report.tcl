@@ -9,6 +9,20 @@ set setup_wns [sta::worst_slack_cmd max]
 set setup_tns [sta::total_negative_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
 
+# CLOCK SLEW AT THE REGISTERS
+set clock_slew_limit 50.0
+set clock_slew_worst 0.0
+set clock_slew_pin none
+set clock_slew_over 0
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} continue
+    if {$slew > $clock_slew_limit} { incr clock_slew_over }
+    if {$slew > $clock_slew_worst} { set clock_slew_worst $slew; set clock_slew_pin [get_full_name $pin] }
+}
+puts [format "stage %s: clock slew %.1f ps at %s, %d register clock pins over %.0f ps" \
+    $stage $clock_slew_worst $clock_slew_pin $clock_slew_over $clock_slew_limit]
+
 set cells 0
 set cell_area 0.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
