@@ -128,12 +128,8 @@ gds: fill
 		$(KLAYOUT) -zz -rd def=$(FLOW_DIR)/final.def -rd out=$(FLOW_DIR)/$(DESIGN).gds \
 		-rd platform=$(PLATFORM_DIR) -r flow/merge_gds.py
 
-views: fill
-	@for corner in SS TT FF; do \
-		$(STAGE) views_$$corner $(FLOW_DIR)/views/$(DESIGN).$$corner.lib $(FLOW_DIR)/views_$$corner.log \
-			flow/views.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/fill.odb -- \
-			env VIEW_CORNER=$$corner $(PNR) flow/views.tcl || exit 1; \
-	done
+# The views rule is in checks/views.mk.
+views: gds
 
 final: gds views
 
@@ -170,3 +166,5 @@ clean-flow:
 # PROJECT CHECKS
 -include checks/checks.mk
 -include tools/equiv.mk
+-include scripts/pictures.mk
+-include checks/views.mk

@@ -112,3 +112,14 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "reset assertion through the synchronizer's asynchronous clear; the reset then stays low for at least 16 core cycles, so a register that misses the first edge is reset at the next one, and the port gate is meant to act at once"
+
+# HAND-OFF VIEWS
+# The abstract and the timing models that the top reads, as make views-copy keeps them.
+
+[[rebuilt]]
+committed = "views/forestay_rbp.lef"
+built = "build/flow/views/forestay_rbp.lef"
+
+[[rebuilt]]
+committed = "views/forestay_rbp.*.lib"
+built = "build/flow/views/forestay_rbp.*.lib"
