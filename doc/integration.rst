@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The accelerator carries four Forestay-RBP blocks, one for each sparse-convolution cluster. Each is one hard macro with its own pins, supply straps and timing views, and the top places, connects, times and tests it without rerunning our flow. The ports and registers are specified in the Forestay-RBP interface, and the internal structure in the Forestay-RBP plan.
+The accelerator carries four Forestay-RBP blocks, one for each sparse-convolution cluster. Each is one hard macro with its pins, supply straps and timing views, and the top places, connects, times and tests it without rerunning our flow. The ports and registers are specified in the Forestay-RBP interface, and the internal structure in the Forestay-RBP plan.
 
 Figures marked r08 come from layout run r08, which sign-off run so2 signed off. The layout has changed since (see Outline), so those figures must be refreshed from the final layout, whose views ``make views`` rebuilds.
 
@@ -65,16 +65,16 @@ Each copy sits between the neighbor-search unit of its cluster on its west side 
 Halo and keep-outs
 ------------------
 
-The abstract blocks M1 to M8 over the whole die, so no top wire passes through the block below M9. M9 over the block holds the supply straps, and we keep it for the top's grid. The block's own cells keep 1.08 um from the west and east edges and 0.54 um from the north and south edges, and three of its pins reach 0.096 um beyond the outline. The top should keep a placement halo of at least 1 um around the block, so that its wires leave the 515 west and 682 east M4 pins straight.
+The abstract blocks M1 to M8 over the whole die, so no top wire passes through the block below M9. M9 over the block holds the supply straps, and we keep it for the top's grid. The block's cells keep 1.08 um from the west and east edges and 0.54 um from the north and south edges, and three of its pins reach 0.096 um beyond the outline. The top should keep a placement halo of at least 1 um around the block, so that its wires leave the 515 west and 682 east M4 pins straight.
 
 Supply
 ------
 
 The supply pins are the block's M9 straps, 1.6 um wide and running over the core height. Each net has one strap every 10.8 um. In r08 the 26 VSS straps start at x = 2.28 um and the 25 VDD straps at x = 4.88 um (left edges), 2.6 um east of each VSS strap. M8 and M9 carry only the power grid inside the block.
 
-The top lands its grid on every strap, either with its own M9 straps on the same pitch and offsets, which merge with them, or with vias from the layer above. A copy's x position must then keep the block's straps on the top's 10.8 um grid. Sign-off computes the static drop with every strap held at the supply, so a strap left unfed raises the drop inside the block.
+The top lands its grid on each strap, either with M9 straps of its grid on the same pitch and offsets, which merge with them, or with vias from the layer above. A copy's x position must then keep the block's straps on the top's 10.8 um grid. Sign-off computes the static drop with all straps held at the supply, so a strap left unfed raises the drop inside the block.
 
-The IR-drop limit is 2.5% per rail inside the block, measured from its M9 pins. The top budgets its own drop down to those pins separately, because the two add. Sign-off run so2 (r08) read 2.11% on VDD and 2.01% on VSS, and 279.1 mW on the workload at TT, of which 212.6 mW is in the macros' Liberty views. The top should budget that power for each copy, and the hand-over report Power gives the figures of the latest run.
+The IR-drop limit is 2.5% per rail inside the block, measured from its M9 pins. The top budgets its drop down to those pins separately, because the two add. Sign-off run so2 (r08) read 2.11% on VDD and 2.01% on VSS, and 279.1 mW on the workload at TT, of which 212.6 mW is in the macros' Liberty views. The top should budget that power for each copy. The hand-over report Power gives the figures of the latest run.
 
 Clocks and budgets
 ------------------
@@ -131,7 +131,7 @@ The top's clock tree delivers ``core_clk`` to the block's pin, and the reference
      - 63.7, 75.5
      - 53.0, 64.5
 
-The spread of the block's port registers around the mean arrival, and the arrivals over every register, are given per corner in the hand-over report Clocks.
+The spread of the block's port registers around the mean arrival, and the arrivals over all registers, are given per corner in the hand-over report Clocks.
 
 Resets
 ------
@@ -170,9 +170,9 @@ Test
 
 In functional mode ``test_mode`` and ``scan_en`` are 0. ``test_mode`` may change only while ``core_rst_n`` is low or in scan.
 
-In shift mode ``test_mode`` and ``scan_en`` are 1, and both clock pins carry the same 100 MHz scan clock. Sign-off times shift with the scan clock arriving at both pins at once, so the top should feed both from one point with little skew between them. The block holds 16 chains from ``scan_in[k]`` to ``scan_out[k]``, which the top stitches to its own chains or brings to pins. The chains begin and end on core_clk registers, and a lockup latch sits where a chain passes between the core_clk and hclk trees.
+In shift mode ``test_mode`` and ``scan_en`` are 1, and both clock pins carry the same 100 MHz scan clock. Sign-off times shift with the scan clock arriving at both pins at once, so the top should feed both from one point with little skew between them. The block holds 16 chains from ``scan_in[k]`` to ``scan_out[k]``, which the top stitches into its chains or brings to pins. The chains begin and end on core_clk registers, and a lockup latch sits where a chain passes between the core_clk and hclk trees.
 
-ASAP7's scan flop shifts out at its inverting output, so a chain inverts once for each flop on it, and the pattern generator must use each chain's parity. The scan chain view lists every chain with its length, lockup latches and parity, and every cell in shift order.
+ASAP7's scan flop shifts out at its inverting output, so a chain inverts once for each flop on it, and the pattern generator must use each chain's parity. The scan chain view lists each chain with its length, lockup latches and parity, and then its cells in shift order.
 
 .. list-table:: Scan chains (r08)
    :header-rows: 1
@@ -201,7 +201,7 @@ ASAP7's scan flop shifts out at its inverting output, so a chain inverts once fo
 Hand-off views
 --------------
 
-``make final`` rebuilds every view from a clean checkout, and ``make views`` rebuilds them from the current layout. They land in ``build/flow/views``. The abstract, the timing models, the mode SDCs and the scan chain list begin with a line naming the sha256 of the ``final.def`` that they were written from.
+``make final`` rebuilds all views from a clean checkout, and ``make views`` rebuilds them from the current layout. They land in ``build/flow/views``. The abstract, the timing models, the mode SDCs and the scan chain list begin with a line naming the sha256 of the ``final.def`` that they were written from.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ The hand-over reports (Timing, Transition, Clocks, Power, Scan chains, and DRC a
 Timing models
 -------------
 
-Each timing model is written in a session with only its own corner loaded, from the functional SDC without its port drivers (``set_driving_cell`` is left out). The arcs therefore count from the block's pins, and the top's own buffers are timed on the top's side.
+Each timing model is written in a session with only its own corner loaded, from the functional SDC without its port drivers (``set_driving_cell`` is left out). The arcs therefore count from the block's pins, and the top's buffers are timed on the top's side.
 
 - Delay arcs and checks carry the corner's cell derates (early and late: SS 0.95 and 1.12, TT 0.95 and 1.05, FF 0.91 and 1.05). The top must not derate the model instance again.
 - Setup and hold arcs are tables over 0 to 90 ps of clock and data transition, and the input pins carry a max_transition of 85 to 90 ps. Clock-to-output arcs are tables over 0 to 90 ps of clock transition and 0.14 to 184 fF of load. Output pins carry a max_capacitance of 92.16 fF (a few 184.32 fF).
