@@ -166,5 +166,6 @@ clean-flow:
 # PROJECT CHECKS
 -include checks/checks.mk
 -include tools/equiv.mk
+-include tests/mutants/mutants.mk
 -include scripts/pictures.mk
 -include checks/views.mk
