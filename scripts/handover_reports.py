@@ -381,7 +381,7 @@ def clock_report(context):
     layers_text = read_text(layers_report)
     def_path = match(r"^Clock trunk layers of (\S+)", layers_text, layers_report, re.M).group(1)
     trunk_layout = context.layouts.of_report(layers_report, def_path)
-    nets = re.findall(r"^(\S+)\s+(core_clk|hclk)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)$", layers_text, re.M)
+    nets = re.findall(r"^(\S+)\s+(core_clk|hclk)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)(  FAIL)?$", layers_text, re.M)
     total = int(check_figure(figures, "clock_trunk_nets", layers_log)[0])
     if len(nets) != total:
         raise InputError(f"{layers_report}: {len(nets)} nets in the table, the check counts {total}")
@@ -395,6 +395,13 @@ def clock_report(context):
                            f"{sum(float(net[3]) for net in own):.1f}", f"{max(float(net[4]) for net in own):.2f}"])
     unrouted = check_figure(figures, "clock_trunk_nets_unrouted", layers_log)[0]
     off_layers = check_figure(figures, "clock_trunk_nets_off_layers", layers_log)[0]
+    off_rows = [[literal(net[0]), net[1], net[3], net[4]] for net in nets if net[5]]
+    if len(off_rows) != int(off_layers):
+        raise InputError(f"{layers_report}: {len(off_rows)} nets marked FAIL, the check counts {off_layers}")
+    by_layer = match(r"^Trunk wire length by layer:\n((?:  M\d+\s+[\d.]+ um\n)+)", layers_text, layers_report, re.M)
+    layer_rows = [line.split()[:2] for line in by_layer.group(1).splitlines()]
+    trunk_total = sum(float(length) for _, length in layer_rows)
+    layer_rows = [[layer, length, f"{100 * float(length) / trunk_total:.1f}"] for layer, length in layer_rows]
 
     # ARRIVAL AND SKEW
     own = {}
@@ -436,6 +443,10 @@ def clock_report(context):
         f" the project's check finds {total} trunk nets, {unrouted} of them unrouted and {off_layers} with more"
         " than pin-access wire on other layers.")
     document.table(["Clock", "Trunk nets", "M6 and M7 (um)", "Other layers (um)", "Longest other (um)"], trunk_rows)
+    document.table(["Layer", "Trunk wire (um)", "Share (%)"], layer_rows)
+    if off_rows:
+        document.paragraph("Trunk nets with more than pin-access wire off M6 and M7:")
+        document.table(["Net", "Clock", "Other layers (um)", "Longest other (um)"], off_rows)
     document.section("Insertion delay and skew")
     layouts = " and ".join(sorted(skew_layouts))
     document.paragraph(
