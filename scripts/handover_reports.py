@@ -678,10 +678,13 @@ def drc_lvs_report(context):
     document = Document("DRC and LVS", context)
     document.paragraph(
         f"Sign-off run {context.run} ran {deck} rules of the deck on {windows.group(1)} of the die's"
-        f" {windows.group(2)} windows. The rules below are judged. The stand-in for M4.S.2 at the tile buffer macros finds {explained.group(2)} of"
+        f" {windows.group(2)} windows. The rules below are judged, with the reason that the pending list gives. The stand-in for M4.S.2 at the tile buffer macros finds {explained.group(2)} of"
         f" {explained.group(1)} markers between a pin and the same macro's own rail and {own} of the layout's"
         f" own ({spacing_verdict}). It names no layout, and it reads the markers of this run.")
-    document.table(["Rule", "Markers", "State", "Rule text", "Reason"], judged_rows)
+    if judged_rows:
+        document.table(["Rule", "Markers", "State", "Rule text", "Reason"], judged_rows)
+    else:
+        document.paragraph("No judged rule has a marker.")
     document.section("Rules that stock blocks break")
     document.paragraph(f"These {sum(c for _, c in stock)} markers lie in {len(stock)} rules that stock blocks break"
                        " too, and sign-off does not judge them.")
