@@ -189,8 +189,18 @@ puts "cts: $hooked SRAM clock pins on [dict size $macro_buffers] buffers beside 
 # Clock nets above the last buffer level route on M6 and M7 only, at double width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk 0
+# Clock nets that drive only buffers and clock gates take the trunk layers and rule as well: an
+# 80 um net on M2 to M5 from a leaf buffer to a clock gate copy read 88.2 ps at SS (run r09).
+proc drives_no_register {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} { return 0 }
+    }
+    return 1
+}
 foreach net [clock_nets] {
-    if {[is_trunk $net]} {
+    if {[drives_no_register $net]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]]
         incr trunk
@@ -198,7 +208,7 @@ foreach net [clock_nets] {
         set_net_routing -layers $clock_leaf_layers [get_nets [$net getName]]
     }
 }
-puts "cts: $trunk trunk nets on $clock_trunk_layers"
+puts "cts: $trunk clock nets above the registers on $clock_trunk_layers"
 
 # CLOCK SINKS STAY
 # Repair after the tree moved single registers away from their leaves: one window-store register
@@ -223,7 +233,7 @@ puts "cts: $locked clock sinks locked in place"
 # TIMING AFTER THE TREE
 read_scenes
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -16,6 +16,7 @@ detailed_route -output_drc $work/reports/route_drc.rpt -bottom_routing_layer M1 
 # Hold at the west inputs and the SRAM pins reads some 10 ps worse on extracted wires than
 # on the global route, so a few rounds of repair follow with incremental routing.
 repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -rounds 3 \
+    -setup_margin $setup_margin \
     -design_args {-slew_margin 15 -cap_margin 15}
 drt::check_drc -output_file $work/reports/route_drc.rpt
 

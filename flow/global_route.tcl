@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 # Slew at SS read up to 123 ps in sign-off where the flow saw none over 90 (run r06), so the
 # repair keeps 15% of each limit in hand.
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

@@ -14,7 +14,10 @@ set clock_slew_limit 50.0
 set clock_slew_worst 0.0
 set clock_slew_pin none
 set clock_slew_over 0
-foreach pin [all_registers -clock_pins] {
+# Before the tree the clocks are ideal and the figure means nothing.
+set clock_pins {}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} { set clock_pins [all_registers -clock_pins] }
+foreach pin $clock_pins {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} continue
     if {$slew > $clock_slew_limit} { incr clock_slew_over }

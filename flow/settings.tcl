@@ -124,6 +124,8 @@ proc require {key ok message} {
 # Loads the slow and the fast libraries for the stages that time the clock tree; read_scenes
 # then times each mode at each of the two corners with that corner's own derates.
 set hold_margin 10
+# Sign-off read +2.5 ps of setup at SS where repair had stopped at 0 in the flow's terms (so3).
+set setup_margin 10
 proc read_two_corners {} {
     global tech_lef cell_lefs macro_lefs
     read_lef $tech_lef
@@ -166,20 +168,11 @@ proc read_scenes {} {
     set ::multi_mode 1
 }
 
-# Nets of the clock network that drive no register, macro or gate: the trunk.
+# NETS OF THE CLOCK NETWORK
 proc clock_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
     }
     return $nets
-}
-
-proc is_trunk {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV)} [$master getName]]} { return 0 }
-    }
-    return 1
 }
