@@ -49,6 +49,7 @@ ci-function:
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN)
 	$(MAKE) checks
+	$(MAKE) views-checks
 	$(MAKE) equiv
 
 versions:
@@ -169,3 +170,4 @@ clean-flow:
 -include tests/mutants/mutants.mk
 -include scripts/pictures.mk
 -include checks/views.mk
+-include scripts/handover.mk
