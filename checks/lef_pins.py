@@ -173,7 +173,20 @@ def inside(rect, outer):
 
 
 def covered(rect, rects):
-    return any(inside(rect, other) for other in rects)
+    """True when the union of rects covers rect, which may straddle a blockage and a pin."""
+    if any(inside(rect, other) for other in rects):
+        return True
+    parts = [(max(rect[0], o[0]), max(rect[1], o[1]), min(rect[2], o[2]), min(rect[3], o[3])) for o in rects]
+    parts = [part for part in parts if part[0] < part[2] and part[1] < part[3]]
+    xs = sorted({rect[0], rect[2], *[part[0] for part in parts], *[part[2] for part in parts]})
+    ys = sorted({rect[1], rect[3], *[part[1] for part in parts], *[part[3] for part in parts]})
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if x0 < rect[0] or x1 > rect[2] or y0 < rect[1] or y1 > rect[3]:
+                continue
+            if not any(part[0] <= x0 and x1 <= part[2] and part[1] <= y0 and y1 <= part[3] for part in parts):
+                return False
+    return True
 
 
 def main():
