@@ -98,13 +98,64 @@ The architecture plan was reviewed against the requirements alone before design 
      - The gate sits beside the west pins with the hold flag registered next to it. The path is timed at both corners like any other
      - Sign-off timing of ``s_axis_tready`` in mode func
 
+Review of the routed block
+--------------------------
+
+The landed tree at commit b813c7b (layout of run r08, sign-off run so2) was read once more against the requirements, without running the flow. Each finding was then shown by a run or a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Shown by
+   * - R1
+     - The project's transition check read 42.8 ps as the worst clock pin at SS, sign-off 63.5 ps at TT on ``u_ingest.row_records[129]``
+     - serious
+     - The check reads its extracted parasitics back from a SPEF. The tree's sink clusters are held to 30 um across, and clock nets that drive only buffers and clock gates run on M6 and M7
+     - Both set-ups printed side by side on r08 (``runs/r09_outline_channels_clock_leaves.rst``). The transition check on r08 and on each later layout. Clock slew in the whole sign-off run
+   * - R2
+     - One V0.M1.AUX.3 marker in ``remap137125`` (AO22x1, flipped)
+     - moderate
+     - Vias on cell pins stay inside the pins' M1, so none lands on a horizontal pin arm
+     - DRC in the whole sign-off run
+   * - R3
+     - 75% in the tile buffer pin channels and 35 congested places in the strip under the buffer row (DR8)
+     - serious
+     - Pin channels of 16 um, and a 2.7 um routing channel without rows under the buffer row
+     - Global route and the floorplan check against r08
+   * - R4
+     - The outline followed the synthesized netlist, and the die was 1.591:1
+     - moderate
+     - Die and core written into the floorplan settings; the stage fails if they change. Die 1.6:1 within the frozen area
+     - The floorplan stage and the outline check
+   * - R5
+     - A control mutant in the ingest's hand-over flags survives, with only a note that the ports cannot show it
+     - moderate
+     - None in the design: it is shown equivalent at every port under the minimum core reset
+     - Side-by-side bench runs and the proof ``make proof-mutant-106`` with its bad case (``tests/mutants/README.rst``)
+   * - R6
+     - The committed picture showed mostly the M8 and M9 grid
+     - minor
+     - A placement picture by unit and a congestion picture at global route
+     - ``make picture-units`` and ``make picture-congestion``
+
 Results
 -------
 
-- DR1 to DR6, DR9, DR10 and S1 to S5: the ten bench runs pass in the whole sign-off runs so1 and so2, with 256 cycles a tile and a worst latency of 46 cycles in ``test=tiles``. The mutants that survived the first draw are now caught, except one in the ingest's hand-over flags, which the ports cannot show.
-- DR7: the sdc check passes in runs so1 and so2, and hold at FF passes on every SRAM input in mode func.
-- DR8: not met. The densest 30 um region is 75% at placement in run r08 (65% in r04-E), in the pin channel between a pair of tile buffer macros, and the floorplan check lists it as open.
-- DR11: the tap rule passes in the early run on the placed DEF and in the placement check of runs so1 and so2.
-- F1: mode func passes setup and hold at every corner in runs so1 and so2. The gate is now fixed beside the two pins, and the path is three cells, 54.9 ps at SS (run r08). The flow's own timer gives the two port budgets no common-path credit and reads -1.4 ps after the tree; after routing it reads the path as met.
+- DR1 to DR6, DR9, DR10 and S1 to S5: the ten bench runs pass in the whole sign-off runs so1 to so4, with 256 cycles a tile and a worst latency of 46 cycles in ``test=tiles``. The one control mutant that survives is shown equivalent (R5).
+- DR7: the sdc check passes in runs so1 to so4, and hold at FF passes on every SRAM input in mode func.
+- DR8: not met after three attempts. The densest 30 um region is 60% at placement in run r10 (68% in r08), in the band just above the tile buffer row, against about 55%; the mean over the core is 53%, which the frozen outline sets. The floorplan check lists it as open.
+- DR11: the tap rule passes in the early run on the placed DEF and in the placement check of runs so1 to so4.
+- F1: mode func passes setup and hold at every corner in runs so1 to so4. From run r10 on, the flow reads the path as met after the tree as well.
+- R1: the project's transition check read no wire at all; after the fix it read 67.3 ps on r08, equal to sign-off at SS. With 30 um clusters and the clock nets above the registers on M6 and M7, so4 reads 42.5 ps at TT at the registers, and the check 46.6 ps at SS on every clock-network pin of r10, with all 1,114 trunk nets on M6 and M7.
+- R2: so3 and so4 find no V0.M1.AUX.3 marker and no marker of any rule but the ``tool:`` item, in the windows that they drew.
+- R3: at global route 1 congested place in r09 and 4 in r10 against 35 in r08, with the densest region as under DR8. The floorplan was kept.
+- R4: the floorplan stage builds the frozen outline, die 275.832 x 172.260 um (1.601:1, 47,515 um2), and the goal on die area passes in so3 and so4.
+- R5: the side-by-side bench runs differ at no port, and ``make proof-mutant-106`` proves the mutant equal in 69 s; its bad case fails as it must. The sign-off command, which takes no outside proof, still counts it as a survivor (19 of 20).
+- R6: ``doc/placement_units.png`` and ``doc/congestion_global_route.png`` show r10, and the README shows them beside the routed picture.
 
 Not covered by either review: the clock tree and its trunk layers, the power grid in detail, scan stitching and the crossing structure after layout. These are covered by the first full layout and its sign-off run.

@@ -17,3 +17,10 @@ r06,uncommitted,detail_route,16,69773,106809,-7.9,-0.010,-17.1,5,0,46847,r05_mod
 r07,uncommitted,placement,16,69773,100389,-53.9,-4.501,17.4,,,46847,r05_modes_grid_and_ports.rst
 r08,67f3ba5,detail_route,16,69773,106368,0.8,0.0,9.3,35,0,46847,r05_modes_grid_and_ports.rst
 so2,67f3ba5,signoff,16,69749,106368,10.3,0.0,8.6,0,0,46847,so2_signoff.rst
+r09-A,uncommitted,global_route,16,69749,110219,-31.1,-0.488,10.0,2,,46847,r09_outline_channels_clock_leaves.rst
+r09,42a6c18,detail_route,16,69749,107215,-0.3,-0.0003,8.7,1,0,46847,r09_outline_channels_clock_leaves.rst
+so3,6d0d48c,signoff,16,69749,107215,2.5,0.0,8.7,0,0,46847,so3_signoff.rst
+r10-C,uncommitted,detail_route,16,69749,107194,-9.3,-0.0095,9.0,3,0,46847,r10_grid_clock_layers_margin.rst
+r10-D,uncommitted,detail_route,16,69749,106307,4.5,0.0,8.4,8,0,46847,r10_grid_clock_layers_margin.rst
+r10,7e45401,detail_route,16,69749,106257,3.6,0.0,8.7,4,0,46847,r10_grid_clock_layers_margin.rst
+so4,f67f831,signoff,16,69749,106257,10.0,0.0,8.4,0,0,46847,so4_signoff.rst
