@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -53,6 +54,32 @@ for line in lines[header_end + 1:]:
 # Clock tree synthesis copies a clock gate next to each group of its registers, and the check
 # finds no register relation across the copies. A copy is folded into its original only where
 # every input traces to the same source as the original's, so the fold keeps the logic unchanged.
+FUNCTIONS = {}
+
+
+def cell_functions():
+    """Output functions of the single-output cells in EQUIV_LIBS, as (evaluate, input pins)."""
+    if FUNCTIONS:
+        return FUNCTIONS
+    cell_pattern = re.compile(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)")
+    function_pattern = re.compile(r"\bpin\s*\(\s*\"?Y\"?\s*\)[^}]*?\bfunction\s*:\s*\"([^\"]+)\"", re.S)
+    for library in os.environ.get("EQUIV_LIBS", "").split():
+        text = open(library).read()
+        starts = [(match.start(), match.group(1)) for match in cell_pattern.finditer(text)]
+        for (start, cell), (end, _) in zip(starts, starts[1:] + [(len(text), "")]):
+            found = function_pattern.search(text, start, end)
+            if not found:
+                continue
+            expression = found.group(1)
+            pins = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
+            python = expression.replace("!", " not ").replace("*", " and ").replace("+", " or ").replace("^", " != ")
+            code = compile(python.strip(), cell, "eval")
+            FUNCTIONS[cell] = (lambda values, code=code: bool(eval(code, {}, values)), pins)
+    if not FUNCTIONS:
+        sys.exit("equiv_netlist: no cell functions read from EQUIV_LIBS")
+    return FUNCTIONS
+
+
 def fold_gate_copies(lines):
     text = "".join(lines)
     instance = re.compile(r"^ (\w+) (\\\S+ |\S+) *\(([^;]*)\);\n", re.MULTILINE)
@@ -60,6 +87,7 @@ def fold_gate_copies(lines):
     buffer_input = {}
     inverter_input = {}
     logic_driver = {}
+    cells_by_output = {}
     gates = {}
     for match in instance.finditer(text):
         cell, name = match.group(1), match.group(2).strip()
@@ -71,6 +99,7 @@ def fold_gate_copies(lines):
         elif cell.startswith("ICG"):
             gates[name] = (match.start(), match.end(), pins)
         elif "Y" in pins:
+            cells_by_output[pins["Y"]] = (cell, pins)
             function = re.sub(r"x\d*(p\d+)?f?_ASAP7_75t_\w+$", "", cell)
             inputs = tuple(pins[pin] for pin in sorted(pins) if pin != "Y")
             logic_driver[pins["Y"]] = (function, inputs)
@@ -92,6 +121,36 @@ def fold_gate_copies(lines):
             else:
                 return net, inverted
 
+    # Repair may also rebuild an enable in other gates (an AND2 of two inverted inputs for a NOR2).
+    # Such cones are compared by their truth tables over the sources they share, with the cell
+    # functions taken from the Liberty that the check reads.
+    def cone(net, leaves, depth=8):
+        if net in buffer_input:
+            return cone(buffer_input[net], leaves, depth)
+        if net in inverter_input:
+            inner = cone(inverter_input[net], leaves, depth)
+            return lambda values: not inner(values)
+        if net in cells_by_output and depth > 0:
+            cell, pins = cells_by_output[net]
+            function = cell_functions().get(cell)
+            if function is not None:
+                inputs = {pin: cone(pins[pin], leaves, depth - 1) for pin in function[1]}
+                return lambda values: function[0]({pin: inputs[pin](values) for pin in inputs})
+        leaves.add(net)
+        return lambda values: values[net]
+
+    def same_function(first, second):
+        leaves = set()
+        functions = (cone(first, leaves), cone(second, leaves))
+        if len(leaves) > 14:
+            return False
+        order = sorted(leaves)
+        for code in range(1 << len(order)):
+            values = {net: bool(code >> index & 1) for index, net in enumerate(order)}
+            if functions[0](values) != functions[1](values):
+                return False
+        return True
+
     def describe(net):
         root, inverted = source(net, 0)
         return f"the inverse of {root}" if inverted else root
@@ -106,7 +165,8 @@ def fold_gate_copies(lines):
             sys.exit(f"{arguments.netlist}: clock gate {name} has no original {original}")
         original_pins = gates[original][2]
         for pin in ("CLK", "ENA", "SE"):
-            if source(pins[pin]) != source(original_pins[pin]):
+            if source(pins[pin]) != source(original_pins[pin]) and not (
+                    pin != "CLK" and same_function(pins[pin], original_pins[pin])):
                 sys.exit(f"{arguments.netlist}: {name} pin {pin} comes from {describe(pins[pin])}, "
                          f"{original} from {describe(original_pins[pin])}")
         renamed[pins["GCLK"]] = original_pins["GCLK"]
