@@ -20,7 +20,7 @@ CONGESTION_PNG ?= $(PICTURE_DIR)/congestion.png
 CONGESTION_GRID := $(PICTURE_DIR)/congestion_grid.txt
 PICTURE_CASES := tests/cases/pictures
 
-.PHONY: picture-units picture-congestion picture-units-bad
+.PHONY: picture-units picture-congestion picture-units-bad picture-ir picture-ir-bad
 
 picture-units:
 	@mkdir -p $(dir $(UNITS_PNG))
@@ -51,3 +51,39 @@ picture-units-bad:
 		--platform $(PLATFORM_DIR) --png $(PICTURE_DIR)/good.png > $(PICTURE_DIR)/good.log 2>&1 \
 		|| { cat $(PICTURE_DIR)/good.log >&2; echo "picture-units failed the case without the unknown cell" >&2; exit 1; }
 	@echo "picture-units failed on the unknown cell and drew the case without it, as it must"
+
+# STATIC DROP MAPS
+# One map a supply net, ir_VDD.png and ir_VSS.png, from a whole sign-off run and the layout it took:
+#   make picture-ir RUN=so4
+IR_SIGNOFF ?= build/signoff/forestay_rbp
+IR_DEF ?= $(PICTURE_DEF)
+IR_RUN ?= $(RUN)
+IR_OUT ?= $(PICTURE_DIR)
+IR_PICTURE = $(PICTURE_PYTHON) scripts/picture_ir.py --platform $(PLATFORM_DIR)
+
+picture-ir:
+	@test -n "$(IR_RUN)" || { echo "picture-ir: name the sign-off run, as in make picture-ir RUN=so4" >&2; exit 1; }
+	@mkdir -p $(IR_OUT)
+	$(IR_PICTURE) --signoff $(IR_SIGNOFF) --def $(IR_DEF) --run $(IR_RUN) --out $(IR_OUT)
+
+# The bad case is a small sign-off folder whose VSS voltages hold one row cut short before its
+# voltage. The picture must fail on that row, and draw once the row is taken out. The good maps
+# go one folder down, out of reach of the hand-over reports' ir_*.png.
+IR_CASE := $(PICTURE_CASES)/ir_unparsable
+IR_BAD := $(PICTURE_DIR)/ir_bad
+picture-ir-bad:
+	@rm -rf $(IR_BAD)
+	@mkdir -p $(IR_BAD)/good/ir
+	@if $(IR_PICTURE) --signoff $(IR_CASE) --def $(IR_CASE)/final.def --run bad --out $(IR_BAD) \
+		> $(IR_BAD)/bad.log 2>&1; then \
+		echo "picture-ir drew a sign-off folder with a row cut short" >&2; exit 1; fi
+	@grep -q "VSS.voltage.csv:[0-9]*: unparsed line: FILLER_cut_short," $(IR_BAD)/bad.log \
+		|| { cat $(IR_BAD)/bad.log >&2; echo "picture-ir failed for another reason" >&2; exit 1; }
+	@test ! -e $(IR_BAD)/ir_VDD.png || { echo "picture-ir drew a map before it failed" >&2; exit 1; }
+	@cp $(IR_CASE)/report.json $(IR_BAD)/good/
+	@cp $(IR_CASE)/ir/VDD.voltage.csv $(IR_BAD)/good/ir/
+	@grep -v "^FILLER_cut_short," $(IR_CASE)/ir/VSS.voltage.csv > $(IR_BAD)/good/ir/VSS.voltage.csv
+	@$(IR_PICTURE) --signoff $(IR_BAD)/good --def $(IR_CASE)/final.def --run good --out $(IR_BAD)/good \
+		> $(IR_BAD)/good.log 2>&1 \
+		|| { cat $(IR_BAD)/good.log >&2; echo "picture-ir failed the case without the row cut short" >&2; exit 1; }
+	@echo "picture-ir failed on the VSS row cut short and drew the case without it, as it must"
