@@ -1,8 +1,8 @@
 PYTHON ?= python3
 
 # HAND-OVER REPORTS
-# Written from one whole sign-off run and the project's checks on the same layout:
-#   make handover-reports RUN=so3
+# Written from one whole sign-off run, its drop maps and the project's checks on the same layout:
+#   make picture-ir handover-reports RUN=so4
 # HANDOVER_OUT sends them elsewhere, and HANDOVER_OPTIONS=--other-layouts writes sections whose
 # check reports come from another layout, saying so.
 HANDOVER_SIGNOFF ?= build/signoff/forestay_rbp
@@ -11,10 +11,13 @@ HANDOVER_DEF ?= build/flow/final.def
 HANDOVER_CHAINS ?= $(firstword $(wildcard build/flow/views/forestay_rbp.scan_chains.txt) build/flow/reports/scan_chains.txt)
 HANDOVER_OUT ?= doc/reports
 HANDOVER_OPTIONS ?=
+# The shell expands the pattern when the reports are written, so maps drawn by picture-ir in the
+# same make call are found. A pattern that matches nothing reaches the script as it is, which fails.
+HANDOVER_DROP_MAPS ?= $(or $(PICTURE_DIR),build/pictures)/ir_*.png
 HANDOVER_WORK ?= build/handover
 HANDOVER_CASES := tests/cases/handover
 HANDOVER = $(PYTHON) scripts/handover_reports.py --signoff $(HANDOVER_SIGNOFF) --checks $(HANDOVER_CHECKS) \
-	--def $(HANDOVER_DEF) --chains $(HANDOVER_CHAINS) $(HANDOVER_OPTIONS)
+	--def $(HANDOVER_DEF) --chains $(HANDOVER_CHAINS) --drop-maps $(HANDOVER_DROP_MAPS) $(HANDOVER_OPTIONS)
 
 .PHONY: handover-reports handover-reports-bad
 

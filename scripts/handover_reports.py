@@ -480,7 +480,14 @@ def power_report(context, out):
     if abs(max(float(IR_ITEM.match(item["text"]).group(1)) for item in signoff.items("ir", "drop/*")) - worst) > 0.0001:
         raise InputError(f"{signoff.path}: ir_drop_pct {worst} is not the worst drop item")
 
-    maps = sorted((signoff.folder / "ir").glob("*.png")) if (signoff.folder / "ir").is_dir() else []
+    maps = [Path(image) for image in context.arguments.drop_maps]
+    if not maps:
+        raise InputError("no drop map given (--drop-maps); draw them with make picture-ir")
+    for image in maps:
+        if not image.is_file():
+            raise InputError(f"missing drop map {image} (draw it with make picture-ir)")
+    if len({image.name for image in maps}) != len(maps):
+        raise InputError(f"two drop maps share a file name: {' '.join(str(image) for image in maps)}")
 
     total = signoff.figure("power_mw")
     groups = [(group, signoff.figure(f"{group}_power_mw")) for group in POWER_GROUPS]
@@ -513,13 +520,11 @@ def power_report(context, out):
         " at the ideal supply: " + " and ".join(f"{count} {net} shapes on {layer}" for net, count, layer in supplies)
         + ".")
     document.table(["Net", "Drop (%)", "Limit (%)", "Drop (mV)", "Worst at", "Location (um)"], ir_rows)
-    if maps:
-        for image in maps:
-            copy = f"ir_{image.name}"
-            context.copies.append((image, out / copy))
-            document.lines += [f".. image:: {copy}", f"   :alt: static drop map {image.stem}", ""]
-    else:
-        document.paragraph(f"The sign-off folder holds no drop map (no PNG under {signoff.folder / 'ir'}).")
+    document.paragraph("The maps give the drop at the worst cell supply pin of each bin, on a scale up to the limit,"
+                       " and mark the worst pin of each net.")
+    for image in maps:
+        context.copies.append((image, out / image.name))
+        document.lines += [f".. image:: {image.name}", f"   :alt: static drop map {image.stem}", ""]
     document.section("Power by group")
     document.paragraph(
         f"Power of the workload {workload.group(1)} ({workload_ns:.0f} ns, {energy:.0f} nJ) in mode"
@@ -716,6 +721,8 @@ def main():
     parser.add_argument("--scan-shift", help="scan shift log (default: checks/scan_shift/final/scan_shift.log)")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--limits", default="signoff/forestay_rbp.limits.toml")
+    parser.add_argument("--drop-maps", nargs="*", default=[], metavar="PNG",
+                        help="static drop maps of the run, as make picture-ir draws them")
     parser.add_argument("--out", default="doc/reports")
     parser.add_argument("--other-layouts", action="store_true",
                         help="write sections whose check reports come from another layout, saying so")
