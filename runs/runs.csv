@@ -24,3 +24,4 @@ r10-C,uncommitted,detail_route,16,69749,107194,-9.3,-0.0095,9.0,3,0,46847,r10_gr
 r10-D,uncommitted,detail_route,16,69749,106307,4.5,0.0,8.4,8,0,46847,r10_grid_clock_layers_margin.rst
 r10,7e45401,detail_route,16,69749,106257,3.6,0.0,8.7,4,0,46847,r10_grid_clock_layers_margin.rst
 so4,f67f831,signoff,16,69749,106257,10.0,0.0,8.4,0,0,46847,so4_signoff.rst
+so5,e8cd8af,signoff,16,69749,106257,10.0,0.0,8.4,0,0,46847,so5_signoff.rst
