@@ -25,3 +25,4 @@ r10-D,uncommitted,detail_route,16,69749,106307,4.5,0.0,8.4,8,0,46847,r10_grid_cl
 r10,7e45401,detail_route,16,69749,106257,3.6,0.0,8.7,4,0,46847,r10_grid_clock_layers_margin.rst
 so4,f67f831,signoff,16,69749,106257,10.0,0.0,8.4,0,0,46847,so4_signoff.rst
 so5,e8cd8af,signoff,16,69749,106257,10.0,0.0,8.4,0,0,46847,so5_signoff.rst
+so6,e8cd8af,release,16,69749,106257,10.0,0.0,8.4,0,0,46847,so6_release.rst

@@ -18,30 +18,32 @@ Routing demand at global route in run r10 (`make picture-congestion`): 4 gcells 
 
 ## Status
 
-The block is **not signed off**. The latest whole sign-off run, so4 (`signoff run` on the layout of run r10, flow of commit 7e45401, RTL frozen at commit 3a0110c), ended in SIGNOFF OPEN with 28 checks passed. The one open item is a `tool:` item: the sign-off command's deck flags 24 nm between a signal pin and a supply rail inside the kit's abstract of the tile buffer macro, which no layout can change, and `make check-macro-pin-spacing` stands in for it. The project's own checks pass on the same layout. The runs that made each figure are recorded in `runs/`.
+This is **release 1.0** (`doc/release-1.0.rst`): the layout of run r10, with the RTL of commit 3a0110c, the flow of commit 7e45401, and the views, hand-over reports and integration notes of that layout. The figures below come from sign-off run so5, `make signoff` in a fresh clone of commit e8cd8af with an empty build folder, which rebuilt r10 byte for byte.
+
+The block is **not signed off**. so5 ended in SIGNOFF OPEN with 29 checks passed, and the release run so6 (`signoff run --release`) ended in SIGNOFF FAIL on the one item that so5 left open, as it must while that item stands. It is a `tool:` item: the sign-off command's deck flags 24 nm between a signal pin and a supply rail inside the kit's abstract of the tile buffer macro, which no layout can change, and `make check-macro-pin-spacing` stands in for it. The project's own checks, the view checks and the equivalence check pass on the same layout. The runs that made each figure are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, aging derates, mode func | 740.7 ps, setup and hold slack at least 0 | setup +10.0 ps (SS), hold +8.4 ps (FF): met | so4 |
-| hclk | 2.5 ns | met, inside the func figures | so4 |
-| Mode shift, scan_clk 10 ns | slack at least 0 | met at every corner | so4 |
-| Throughput, back-to-back full tiles | 256 cycles a tile | 256 | so4 bench, `+test=workload` |
-| Latency, last input beat to first output beat | 48 cycles | 24 (workload), 46 worst over mixed tiles | so4 bench, `+test=tiles` |
-| Max transition, data | 90 ps | met at every corner; 63.3 ps at SS (own check) | so4, own check on r10 |
-| Clock transition | 50 ps | 42.5 ps at the registers at TT; 46.6 ps on every clock-network pin at SS (own check) | so4, own check on r10 |
-| Clock trunk nets on M6 and M7 | all, pin access aside | all 1,114 | own check on r10 |
-| SLVT share | at most 32% of instances | 13.0% | own check on r10 |
-| Static IR drop | 2.5% per rail | 2.23% (15.6 mV): met | so4 |
-| DRC | no marker | 102 M4.S.2 in the macro abstract (`tool:`), no other | so4 |
-| Placed cells | about 82,000 (ceiling 164,000) | 106,257 after routing (69,749 synthesized) | so4 |
-| Outline | 1.6:1 at 58% starting utilization, die at most 47,813 um2 | die 275.832 x 172.260 um (1.601:1, 47,515 um2), 58% at floorplan | so4, own check |
+| core_clk at SS, 0.63 V, 100 C, aging derates, mode func | 740.7 ps, setup and hold slack at least 0 | setup +10.0 ps (SS), hold +8.4 ps (FF): met | so5 |
+| hclk | 2.5 ns | met, inside the func figures | so5 |
+| Mode shift, scan_clk 10 ns | slack at least 0 | met at every corner | so5 |
+| Throughput, back-to-back full tiles | 256 cycles a tile | 256 | so5 bench, `+test=workload` |
+| Latency, last input beat to first output beat | 48 cycles | 24 (workload), 46 worst over mixed tiles | so5 bench, `+test=tiles` |
+| Max transition, data | 90 ps | met at every corner; 63.3 ps at SS (own check) | so5, own check in so5 |
+| Clock transition | 50 ps | 42.5 ps at the registers at TT; 46.6 ps on every clock-network pin at SS (own check) | so5, own check in so5 |
+| Clock trunk nets on M6 and M7 | all, pin access aside | all 1,114 | own check in so5 |
+| SLVT share | at most 32% of instances | 13.0% | own check in so5 |
+| Static IR drop | 2.5% per rail | 2.23% (15.6 mV): met | so5 |
+| DRC | no marker | 102 M4.S.2 in the macro abstract (`tool:`), no other | so5 |
+| Placed cells | about 82,000 (ceiling 164,000) | 106,257 after routing (69,749 synthesized) | so5 |
+| Outline | 1.6:1 at 58% starting utilization, die at most 47,813 um2 | die 275.832 x 172.260 um (1.601:1, 47,515 um2), 58% at floorplan | so5, own check in so5 |
 | Densest placed region | about 55% (check: 58%) | 60%, mean 53%: open after three attempts | floorplan check on r10 |
-| Scan | 16 balanced chains | 16 chains of 1,706 to 1,707 flops, shift simulation passes | own check on r10 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 19 of 20 | so4 |
+| Scan | 16 balanced chains | 16 chains of 1,706 to 1,707 flops, shift simulation passes | own check in so5 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 19 of 20 | so5 |
 
-Setup at SS and hold at FF are 0.3 ps and 0.2 ps short of the margins of so2 (+10.3 and +8.6 ps). The surviving control mutant is proved equal to the design at every port under the minimum core reset (`make proof-mutant-106`, `tests/mutants/README.rst`). The sizing parameter `SORT_WINDOW` is 16, which came nearest to the planned 82,000 placed cells (`runs/r01_trial_synthesis.rst`).
+Setup at SS and hold at FF are 0.3 ps and 0.2 ps below those of the earlier layout r08 (so2: +10.3 and +8.6 ps). The surviving control mutant is proved equal to the design at every port under the minimum core reset (`make proof-mutant-106`, `tests/mutants/README.rst`). The sizing parameter `SORT_WINDOW` is 16, which came nearest to the planned 82,000 placed cells (`runs/r01_trial_synthesis.rst`).
 
-Open, each in `signoff/pending`: the M4 spacing markers of the tile buffer macro's abstract (`tool:`), the densest placement region (60% against about 55%, best figure of three recorded attempts, limited by the frozen outline, whose mean is 53%), and the flow's own congestion reading at global route (4 places, one track over each), which detailed routing closes. The hand-off views of r10 (timing models at SS, TT and FF and the abstract, `views/`) are compared by the sign-off run and checked against the flat block (`make views-checks`); the hand-over reports of so4 are in `doc/reports/`. Release 1.0 is not yet made: the clean-checkout sign-off and the release run are still to be recorded.
+Open, each in `signoff/pending`: the M4 spacing markers of the tile buffer macro's abstract (`tool:`), the densest placement region (60% against about 55%, best figure of three recorded attempts, limited by the frozen outline, whose mean is 53%), and the flow's own congestion reading at global route (4 places, one track over each), which detailed routing closes. The hand-off views (timing models at SS, TT and FF and the abstract, `views/`) are compared by the sign-off run and checked against the flat block and the DEF (`make views-checks`). The hand-over reports of so5 are in `doc/reports`, and the integration notes in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -58,7 +60,7 @@ The design needs the installed tools only: the sign-off command `signoff` (the p
 
 | Folder | Contents |
 |---|---|
-| `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the design review and the integration notes |
+| `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the design review, the integration notes, the release notes and the hand-over reports (`reports/`) |
 | `rtl/`, `models/` | The RTL, one module a file, and the simulation models of the two SRAM macros |
 | `tb/`, `model/`, `tests/` | The testbench, its reference model, unit tests and the checks' bad cases |
 | `constraints/` | The SDC of modes func and shift |
