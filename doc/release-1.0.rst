@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Forestay-RBP is the hard macro of layout run r10, with its hand-off views, hand-over reports and integration notes. The RTL is that of commit 3a0110c and the layout flow that of commit 7e45401. Neither has changed since. The sign-off runs below were made on a fresh clone of commit e8cd8af, and the commits after it change only documents, run records and scripts that draw pictures or write reports.
+Release 1.0 of Forestay-RBP is the hard macro of layout run r10, with its hand-off views, hand-over reports and integration notes. The RTL is that of commit 3a0110c and the layout flow that of commit 7e45401. Neither has changed since. The sign-off runs below were made on a fresh clone of commit e8cd8af, and the commits after it change only documents, run records and the wording of the reason in one pending row.
 
 The block is **not signed off**. The whole sign-off ends in SIGNOFF OPEN, with one item open whose reason starts with ``tool:``, so the release run fails, as it must while that item stands. Every other check of the sign-off passes, except four that have nothing to judge here (frozen, antenna, levels and faults), and the project's own checks pass. One target of the plan, the densest placement region, is missed and stays open after three attempts.
 
