@@ -159,14 +159,20 @@ set test_pins [concat [port_names scan_*] test_mode core_rst_n]
 
 set die_top [expr {$die_height}]
 # Pins placed by hand sit on a track: M5 runs at 0.012 + k * 0.048 in x, M4 at 0.012 + k * 0.048 in y.
+# -location gives the centre of the shape, so each one stands half its length inside the die and
+# ends on the die edge.
+set pin_length 0.192
+set pin_inset [expr {$pin_length / 2}]
 set centre [expr {[snap [expr {$die_width / 2}] 0.048] + 0.012}]
-place_pin -pin_name core_clk -layer M5 -location [list $centre $die_top] -pin_size {0.024 0.192}
+place_pin -pin_name core_clk -layer M5 -location [list $centre [expr {$die_top - $pin_inset}]] \
+    -pin_size [list 0.024 $pin_length]
 
 # s_axis_tlast gates s_axis_tready through one gate inside 140 ps, so both pins sit side by side
 # in the middle band of the west edge.
 set band [expr {[snap [expr {($buffer_top + $core_top - $degree_height) / 2}] 0.048] + 0.012}]
-place_pin -pin_name s_axis_tlast -layer M4 -location [list 0 $band] -pin_size {0.192 0.024}
-place_pin -pin_name s_axis_tready -layer M4 -location [list 0 [expr {$band + 0.384}]] -pin_size {0.192 0.024}
+place_pin -pin_name s_axis_tlast -layer M4 -location [list $pin_inset $band] -pin_size [list $pin_length 0.024]
+place_pin -pin_name s_axis_tready -layer M4 -location [list $pin_inset [expr {$band + 0.384}]] \
+    -pin_size [list $pin_length 0.024]
 set west_pins [lsearch -all -inline -not -regexp $west_pins {^s_axis_t(last|ready)$}]
 
 set_io_pin_constraint -pin_names $west_pins -region left:*
