@@ -1,5 +1,6 @@
 # Environment: DESIGN_JSON, KIT_LIBS (slow corner, Vt flavours), MACRO_LIBS,
-# SDC, SDC_DIR, DONT_USE, THREADS, NETLIST, REPORT_DIR
+# SDC, SDC_DIR, DONT_USE, THREADS, NETLIST, REPORT_DIR, and optionally
+# SYNTH_PARAMETERS (top-level parameters as NAME=VALUE words)
 
 set root [pwd]
 set netlist $::env(NETLIST)
@@ -41,6 +42,17 @@ set_design_rules -same_polarity
 
 set rtl_options {}
 foreach dir $includes { lappend rtl_options -include $dir }
+
+# TOP-LEVEL PARAMETERS
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) {
+        if {![regexp {^[A-Za-z_][A-Za-z0-9_]*=\S+$} $setting]} {
+            error "SYNTH_PARAMETERS: '$setting' is not NAME=VALUE"
+        }
+        lappend rtl_options -parameter $setting
+        puts "parameter $setting"
+    }
+}
 read_rtl -top $top -blackbox fakeram_256x128 -blackbox fakeregfile_64x64 {*}$rtl_options {*}$files
 link_design $top
 

@@ -10,8 +10,9 @@ THREADS ?= 8
 SIMULATE_THREADS ?= 4
 SIMULATE = $(SIM_TOOL) sim --threads $(SIMULATE_THREADS)
 
-# Synthesis reads its settings from the environment (see synth.tcl).
-SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+# Synthesis reads its settings from the environment (see synth.tcl). SYNTH_PARAMETERS is also
+# written into the command, so that a stage stamp changes with it.
+SYNTHESIZE = $(if $(SYNTH_PARAMETERS),env SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)") $(SYNTH_TOOL) tools/synth.tcl
 
 # A stage script runs as: $(PNR) flow/STAGE.tcl
 PNR = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
