@@ -29,6 +29,9 @@ proc corner_libs {corner} {
 set die_outline {0.0 0.0 275.832 172.260}
 set core_outline {1.080 0.540 274.752 171.720}
 set die_area_limit 47813.0     ;# um2
+# A size estimate at another SORT_WINDOW replaces the three figures above from a file of its own
+# (scripts/size_estimate.mk). The flow never sets ESTIMATE_OUTLINE.
+if {[info exists ::env(ESTIMATE_OUTLINE)]} { source $::env(ESTIMATE_OUTLINE) }
 set utilization_range {0.55 0.60}
 set site asap7sc7p5t
 set row_height 0.270
