@@ -171,3 +171,4 @@ clean-flow:
 -include scripts/pictures.mk
 -include checks/views.mk
 -include scripts/handover.mk
+-include scripts/size_estimate.mk
