@@ -26,3 +26,5 @@ r10,7e45401,detail_route,16,69749,106257,3.6,0.0,8.7,4,0,46847,r10_grid_clock_la
 so4,f67f831,signoff,16,69749,106257,10.0,0.0,8.4,0,0,46847,so4_signoff.rst
 so5,e8cd8af,signoff,16,69749,106257,10.0,0.0,8.4,0,0,46847,so5_signoff.rst
 so6,e8cd8af,release,16,69749,106257,10.0,0.0,8.4,0,0,46847,so6_release.rst
+r11-16,4d051f0,placement,16,69749,94796,24.1,0.0,17.6,,,46847,r11_size_estimate.rst
+r11-32,4d051f0,placement,32,101954,136791,-7.3,-0.0237,18.7,,,56777,r11_size_estimate.rst
