@@ -29,7 +29,7 @@ puts "cts: [llength $macro_clocks] SRAM clock pins set aside"
 # A window store or skid gate clocks 500 to 700 registers spread over the whole core, and the
 # subtree behind it set the depth of every branch. Gates whose registers span more than
 # gate_span get one copy per group of gate_group_size registers, placed among them.
-set gate_group_size 32
+set gate_group_size 64
 set gate_span 40.0
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -234,7 +234,8 @@ puts "cts: $locked clock sinks locked in place"
 read_scenes
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
+repair_timing -recover_power 100 -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_two_corners
 read_stage global_route
 read_scenes
+set_dont_use $dont_use
 
 # DETAILED ROUTE
 file delete -force $work/reports/route_drc.rpt

@@ -18,7 +18,27 @@ estimate_parasitics -global_routing
 # repair keeps 15% of each limit in hand.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
+repair_timing -recover_power 100 -setup_margin $setup_margin
+
+# CLOCK LEAVES ON LONG ROUTES
+# A leaf of 22 registers within 22 um in a pin channel routed 115 um and read 52.0 ps at SS after
+# detailed route (run r12). The driver of every leaf whose registers read over 50 ps on the global
+# routes goes up from BUFx12f to BUFx16f before the cells are legalized and the nets routed again.
+set_mode func_slow
+set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_buffers {}
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 50.0} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_SL"} continue
+        $inst swapMaster $leaf_master
+        dict set leaf_buffers [$inst getName] 1
+    }
+}
+puts "global_route: [dict size $leaf_buffers] clock leaf buffers up to BUFx16f"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $work/reports/congestion_final.rpt

@@ -35,6 +35,66 @@ puts "place: $unread buffers on unread inputs removed"
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 
+# SLEW SIZING
+# Synthesis leaves most gates at their smallest drive, and the repair below would rather split a
+# net with buffers than size its driver. An INVx1 driving eight pins within 20 um is over the 90 ps
+# limit at SS and needs only INVx2. So the drivers of nets over the limit first go up one drive
+# in their own family, three times over, and the repair takes what sizing leaves.
+set larger {}
+set families {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(.*x)(\d+)f?(_ASAP7_75t_\w+)$} [$master getName] -> stem drive flavour]} {
+            dict lappend families $stem$flavour [list $drive $master]
+        }
+    }
+}
+dict for {family members} $families {
+    set members [lsort -integer -index 0 $members]
+    for {set index 1} {$index < [llength $members]} {incr index} {
+        set smaller [lindex $members [expr {$index - 1}] 1]
+        set bigger [lindex $members $index 1]
+        if {[lindex $members $index 0] > [lindex $members [expr {$index - 1}] 0]} {
+            dict set larger [$smaller getName] $bigger
+        }
+    }
+}
+set slew_upsized 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set drivers {}
+    set nets {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $nets [get_full_name $net]]} continue
+        dict set nets [get_full_name $net] 1
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set master [$inst getMaster]
+        if {[regexp {^(ICG|TAP|FILL|DECAP|TIE|DLL)} [$master getName]]} continue
+        if {![dict exists $larger [$master getName]]} continue
+        set twin [dict get $larger [$master getName]]
+        if {[get_property [get_lib_cells */[$twin getName]] dont_use]} continue
+        $inst swapMaster $twin
+        incr changed
+    }
+    puts "place: slew sizing round $round, [dict size $drivers] drivers over the limit, $changed sized up"
+    incr slew_upsized $changed
+    if {!$changed} break
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

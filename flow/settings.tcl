@@ -47,7 +47,11 @@ set macro_halo 1.0
 # CELLS
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# Synthesis keeps scan flops out, but the layout may size the scan flops that replace its flops, so
+# a flop that drives far gets a stronger output instead of a buffer tree.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# The kit's hold buffers are slow by design and serve hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Every Vt flavour needs fillers of its own implant.
 set fill_cells {}
 foreach flavour {R L SL} {
@@ -55,7 +59,6 @@ foreach flavour {R L SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }
-set hold_buffer BUFx2_ASAP7_75t_R
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_chains 16
 
@@ -126,7 +129,7 @@ proc require {key ok message} {
 
 # Loads the slow and the fast libraries for the stages that time the clock tree; read_scenes
 # then times each mode at each of the two corners with that corner's own derates.
-set hold_margin 10
+set hold_margin 8
 # Sign-off read +2.5 ps of setup at SS where repair had stopped at 0 in the flow's terms (so3).
 set setup_margin 10
 proc read_two_corners {} {
@@ -134,6 +137,13 @@ proc read_two_corners {} {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
     foreach lib [lsort -unique [concat [corner_libs SS] [corner_libs FF]]] { read_liberty $lib }
+}
+
+proc repair_hold {} {
+    global hold_cells hold_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
 }
 
 # Four scenes, as sign-off times them one at a time: modes func and shift at SS and at FF.
