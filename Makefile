@@ -46,11 +46,16 @@ ci-function:
 
 # SIGN-OFF
 # The whole run, then the project's own checks on the same layout.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+# Every step runs even after a failure, and the target fails at the end if any of them failed.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN)
-	$(MAKE) checks
-	$(MAKE) views-checks
-	$(MAKE) equiv
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views-checks || status=1; \
+	$(MAKE) --no-print-directory equiv || status=1; \
+	exit $$status
 
 versions:
 	@$(TOOL_VERSIONS)
