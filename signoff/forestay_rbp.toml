@@ -123,3 +123,19 @@ built = "build/flow/views/forestay_rbp.lef"
 [[rebuilt]]
 committed = "views/forestay_rbp.*.lib"
 built = "build/flow/views/forestay_rbp.*.lib"
+
+# GOALS
+# Area and power of the block, which sits four times in the accelerator.
+
+[[goal]]
+figure = "placed_cells"
+max = 92000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 16200
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 64.0
