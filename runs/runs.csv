@@ -28,3 +28,8 @@ so5,e8cd8af,signoff,16,69749,106257,10.0,0.0,8.4,0,0,46847,so5_signoff.rst
 so6,e8cd8af,release,16,69749,106257,10.0,0.0,8.4,0,0,46847,so6_release.rst
 r11-16,4d051f0,placement,16,69749,94796,24.1,0.0,17.6,,,46847,r11_size_estimate.rst
 r11-32,4d051f0,placement,32,101954,136791,-7.3,-0.0237,18.7,,,56777,r11_size_estimate.rst
+r12-A,uncommitted,global_route,16,69749,100572,3.2,0.0,10.0,1,,46847,r12_area_recovery.rst
+r12-B,uncommitted,cts,16,69749,99280,3.9,0.0,10.0,,,46847,r12_area_recovery.rst
+r12-J,uncommitted,global_route,16,69749,98312,1.6,0.0,8.0,11,,46847,r12_area_recovery.rst
+r12-K,uncommitted,detail_route,16,69749,96269,2.9,0.0,7.5,12,0,46847,r12_area_recovery.rst
+r12,c7f2551,detail_route,16,69749,96250,2.8,0.0,7.3,12,0,46847,r12_area_recovery.rst
