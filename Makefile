@@ -41,7 +41,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function:
+# The sign-off command reads the corners' Liberty from the automotive set-up, so that comes first.
+ci-function: kit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)
 
 # SIGN-OFF
