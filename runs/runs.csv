@@ -33,3 +33,4 @@ r12-B,uncommitted,cts,16,69749,99280,3.9,0.0,10.0,,,46847,r12_area_recovery.rst
 r12-J,uncommitted,global_route,16,69749,98312,1.6,0.0,8.0,11,,46847,r12_area_recovery.rst
 r12-K,uncommitted,detail_route,16,69749,96269,2.9,0.0,7.5,12,0,46847,r12_area_recovery.rst
 r12,c7f2551,detail_route,16,69749,96250,2.8,0.0,7.3,12,0,46847,r12_area_recovery.rst
+so7,12449d3,signoff,16,69749,96250,11.0,0.0,6.7,12,0,46847,so7_signoff.rst
