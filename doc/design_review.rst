@@ -143,6 +143,36 @@ The landed tree at commit b813c7b (layout of run r08, sign-off run so2) was read
      - A placement picture by unit and a congestion picture at global route
      - ``make picture-units`` and ``make picture-congestion``
 
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit 1d7bb06, layout r10) was read against the requirements after a clean-checkout rebuild, without any further flow run. These findings came with the work to take out the cells that the layout adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The plan still gave 82,000 as the planned size, beside 106,257 placed cells at the smallest sort window
+     - minor
+     - The plan gives the block's own estimate at 16 and at 32 keys, synthesized and placed, and the README uses it. The locked ceiling stays
+     - ``make size-estimate`` (run r11) and the release layout's count
+   * - V2
+     - CI linked ``build`` to the folder of a working checkout, so a landing's CI could take flow stages from a working run
+     - moderate
+     - CI keeps a build folder of its own under ``/var/cache``. The README says what CI rebuilds and what it reuses
+     - ``.ci/run`` and a CI run from an empty folder
+   * - V3
+     - The hand-placed pins ``core_clk``, ``s_axis_tlast`` and ``s_axis_tready`` reached 0.096 um past the die in the DEF and the abstract
+     - minor
+     - Each shape is placed by its centre half its length inside the die, so it ends on the edge
+     - ``make check-lef-pins`` on the release layout
+
 Results
 -------
 
@@ -157,5 +187,8 @@ Results
 - R4: the floorplan stage builds the frozen outline, die 275.832 x 172.260 um (1.601:1, 47,515 um2), and the goal on die area passes in so3 and so4.
 - R5: the side-by-side bench runs differ at no port, and ``make proof-mutant-106`` proves the mutant equal in 69 s; its bad case fails as it must. The sign-off command, which takes no outside proof, still counts it as a survivor (19 of 20).
 - R6: ``doc/placement_units.png`` and ``doc/congestion_global_route.png`` show r10, and the README shows them beside the routed picture.
+- V1: ``make size-estimate`` (run r11, flow of release 1.0) gives 69,749 synthesized and 94,796 placed cells at 16 keys, and 101,954 and 136,791 at 32 keys on an outline by the plan's rule. With the flow of release 1.1 the block places 86,093 cells at 16 keys and holds 96,250 after routing (run r12). The plan and the README give these figures.
+- V2: ``.ci/run`` links ``build`` to ``/var/cache/forestay_rbp/ci-build``. A run from an empty folder showed that the RTL checks of ``make ci`` came before the automotive set-up that they read, and failed; they now follow it. ``.ci/run`` with an empty HOME from a fresh clone of commit 79fb4f7 and an empty CI folder rebuilt the set-up, synthesis and every layout stage and passed 7 of 7 steps in 30 min 22 s, at a peak of 11.1 GB. Later landings reuse the stages whose inputs did not change.
+- V3: in r12 the three pins end on the die edge in the DEF and the abstract, and the DEF places ``core_clk`` from 172.068 to 172.260 um on a die 172.260 um high and the two west pins from 0 to 0.192 um. ``make check-lef-pins`` ran in so7 after this was written, and its result is in the record of so7.
 
 Not covered by either review: the clock tree and its trunk layers, the power grid in detail, scan stitching and the crossing structure after layout. These are covered by the first full layout and its sign-off run.

@@ -35,19 +35,23 @@ The block is **not signed off**. so5 ended in SIGNOFF OPEN with 29 checks passed
 | SLVT share | at most 32% of instances | 13.0% | own check in so5 |
 | Static IR drop | 2.5% per rail | 2.23% (15.6 mV): met | so5 |
 | DRC | no marker | 102 M4.S.2 in the macro abstract (`tool:`), no other | so5 |
-| Placed cells | about 82,000 (ceiling 164,000) | 106,257 after routing (69,749 synthesized) | so5 |
+| Placed cells | goal at most 92,000, ceiling 164,000; the block's own estimate is in the plan (Size) | 106,257 after routing (69,749 synthesized); 96,250 in layout r12 | so5, so7 |
 | Outline | 1.6:1 at 58% starting utilization, die at most 47,813 um2 | die 275.832 x 172.260 um (1.601:1, 47,515 um2), 58% at floorplan | so5, own check in so5 |
 | Densest placed region | about 55% (check: 58%) | 60%, mean 53%: open after three attempts | floorplan check on r10 |
 | Scan | 16 balanced chains | 16 chains of 1,706 to 1,707 flops, shift simulation passes | own check in so5 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 19 of 20 | so5 |
 
-Setup at SS and hold at FF are 0.3 ps and 0.2 ps below those of the earlier layout r08 (so2: +10.3 and +8.6 ps). The surviving control mutant is proved equal to the design at every port under the minimum core reset (`make proof-mutant-106`, `tests/mutants/README.rst`). The sizing parameter `SORT_WINDOW` is 16, which came nearest to the planned 82,000 placed cells (`runs/r01_trial_synthesis.rst`).
+Setup at SS and hold at FF are 0.3 ps and 0.2 ps below those of the earlier layout r08 (so2: +10.3 and +8.6 ps). The surviving control mutant is proved equal to the design at every port under the minimum core reset (`make proof-mutant-106`, `tests/mutants/README.rst`). The sizing parameter `SORT_WINDOW` is 16. The block's own size estimate at 16 and 32 keys, synthesized and placed, is in the plan (`make size-estimate`, `runs/r11_size_estimate.rst`).
 
 Open, each in `signoff/pending`: the M4 spacing markers of the tile buffer macro's abstract (`tool:`), the densest placement region (60% against about 55%, best figure of three recorded attempts, limited by the frozen outline, whose mean is 53%), and the flow's own congestion reading at global route (4 places, one track over each), which detailed routing closes. The hand-off views (timing models at SS, TT and FF and the abstract, `views/`) are compared by the sign-off run and checked against the flat block and the DEF (`make views-checks`). The hand-over reports of so5 are in `doc/reports`, and the integration notes in `doc/integration.rst`.
 
+## After release 1.0
+
+Layout r12 takes 10,000 of the cells that the layout added out at their causes (`runs/r12_area_recovery.rst`): scan flops sized in place of buffer trees, slew drivers sized before electrical repair, the kit's hold buffers at an 8 ps margin, fewer clock gate copies and power recovery. Its whole sign-off run so7 (`runs/so7_signoff.rst`, fresh clone of 12449d3) reads 96,250 placed cells, 17,676 um2 and 67.5 mW of standard-cell power against goals of 92,000, 16,200 um2 and 64 mW, with setup +11.0 ps at SS and hold +6.7 ps at FF. It ended in SIGNOFF FAIL on static drop (2.76% on VSS against 2.5%), and the project's transition check reads 62.7 ps on the clock network at SS. r12 is therefore not released. The committed flow and views build r12, and release 1.0 rebuilds from its tag `release-1.0` (commit 1d7bb06).
+
 ## Building and testing
 
-The design needs the installed tools only: the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout and Verilator, and the ASAP7 platform under `$FLOW_HOME`. Make `build` a link to a folder under `/var/cache` first; finished flow stages are kept there and redone only when the content of their inputs changes.
+The design needs the installed tools only: the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout and Verilator, and the ASAP7 platform under `$FLOW_HOME`. Make `build` a link to a folder under `/var/cache` first; finished flow stages are kept there and redone only when the content of their inputs changes. CI (`.ci/run`) links `build` to a folder of its own, `/var/cache/forestay_rbp/ci-build`, which no working checkout uses. From an empty folder it rebuilds the automotive set-up, synthesis and every layout stage, which took 30 min 22 s in all (clone of commit 79fb4f7). Later landings reuse the stages whose inputs have not changed. `make signoff` from a clean checkout stays the proof that every result rebuilds from the committed files.
 
 | Command | What it does |
 |---|---|
