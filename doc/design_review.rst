@@ -189,6 +189,6 @@ Results
 - R6: ``doc/placement_units.png`` and ``doc/congestion_global_route.png`` show r10, and the README shows them beside the routed picture.
 - V1: ``make size-estimate`` (run r11, flow of release 1.0) gives 69,749 synthesized and 94,796 placed cells at 16 keys, and 101,954 and 136,791 at 32 keys on an outline by the plan's rule. With the flow of release 1.1 the block places 86,093 cells at 16 keys and holds 96,250 after routing (run r12). The plan and the README give these figures.
 - V2: ``.ci/run`` links ``build`` to ``/var/cache/forestay_rbp/ci-build``. A run from an empty folder showed that the RTL checks of ``make ci`` came before the automotive set-up that they read, and failed; they now follow it. ``.ci/run`` with an empty HOME from a fresh clone of commit 79fb4f7 and an empty CI folder rebuilt the set-up, synthesis and every layout stage and passed 7 of 7 steps in 30 min 22 s, at a peak of 11.1 GB. Later landings reuse the stages whose inputs did not change.
-- V3: in r12 the three pins end on the die edge in the DEF and the abstract, and the DEF places ``core_clk`` from 172.068 to 172.260 um on a die 172.260 um high and the two west pins from 0 to 0.192 um. ``make check-lef-pins`` ran in so7 after this was written, and its result is in the record of so7.
+- V3: in r12 the three pins end on the die edge in the DEF and the abstract, and the DEF places ``core_clk`` from 172.068 to 172.260 um on a die 172.260 um high and the two west pins from 0 to 0.192 um. ``make check-lef-pins`` passes in so7 and notes no pin past the die.
 
 Not covered by either review: the clock tree and its trunk layers, the power grid in detail, scan stitching and the crossing structure after layout. These are covered by the first full layout and its sign-off run.

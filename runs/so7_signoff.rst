@@ -46,7 +46,7 @@ so7: whole sign-off of layout r12
      - 781,582 um
      - 770,498 um
 
-The bench, coverage, mutants (30 of 30, 19 of 20), equivalence, timing at every corner and mode, LVS, routing and electrical checks pass. The project's transition check fails on the clock network at SS, as the table shows, and passes on data pins (67.0 ps).
+The bench, coverage, mutants (30 of 30, 19 of 20), equivalence, timing at every corner and mode, LVS, routing and electrical checks pass. The project's transition check fails on the clock network at SS, as the table shows, and passes on data pins (67.0 ps). Its other checks pass, as do the view checks (model timing within its 2 ps optimistic and 8 ps pessimistic tolerance, and every abstract pin check, with no pin past the die) and the equivalence of the final netlist with the RTL. ``make signoff`` took 1 h 40 min and exited 2, on the failed sign-off run and the failed transition check.
 
 Layout r12 is therefore not a release. Two of its changes cost what release 1.0 had met. The static drop on VSS rose from 15.6 mV to 19.3 mV at the SRAM clock buffer beside a degree macro on the north edge, and the clock network at SS is slower where leaves hang on upsized flops and where routes detour in the pin channels. Sequential power rose by 3.1 mW with the larger scan flops, and this ate what the fewer buffers saved in clock and logic power. Neither cause was traced further in this run, and no fix has been tried yet.
 
