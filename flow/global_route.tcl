@@ -12,6 +12,155 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment M2-M7 0.2
 global_route -congestion_report_file $work/reports/congestion.rpt -verbose
 
+# CLOCK NETS ON LONG ROUTES
+# Every pin of the clock network is held to 50 ps at SS. After detailed route of r12 a leaf of
+# 22 registers, one of them 21 um from the others, routed 115 um in a pin channel and read 51.0 ps
+# at SS; a trunk net whose BUFx12f drove seven leaves and six SRAM clock buffers over 105 um read
+# 62.7 ps at their inputs; and a BUFx24 behind a clock gate copy, whose eight leaves reached 66 um
+# down a pin channel of the buffer row, read 52.5 ps (project transition check). So a tree buffer
+# whose net has a pin over 45 ps on the global routes first goes one step up the ladder BUFx12f,
+# BUFx16f, BUFx24. If the net is still over once the cells are legalized and routed again, its
+# loads are split in two groups by place, and the group with the farthest load gets a copy of the
+# buffer at its centre, fed from the same net, at the same level of the tree. A buffer that a clock
+# gate drives is not copied: a copy far from it loaded the gate's output with a long wire, 99 ps
+# (trial of this change). The limit keeps 5 ps in hand for the detours of detailed routing, and
+# nets that a clock gate drives are reported and left as they are.
+# This comes before the repairs, so that they see the clock that the cells will have.
+estimate_parasitics -global_routing
+set_mode func_slow
+set block [ord::get_db_block]
+set clock_ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_net_limit 45.0
+proc clock_nets_over {limit} {
+    set nets {}
+    foreach net [sta::find_all_clk_nets] {
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+        }
+        if {$worst > $limit} { lappend nets [list [$net getName] $worst] }
+    }
+    lsort -index 0 $nets
+}
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+# Two groups by place: seeded with the nearest and the farthest load from the driver, five passes.
+proc far_group {loads driver_x driver_y} {
+    set loads [lsort -integer -index 0 $loads]
+    lassign [lindex $loads 0] - - near_x near_y
+    lassign [lindex $loads end] - - far_x far_y
+    set group {}
+    for {set pass 0} {$pass < 5} {incr pass} {
+        set group {}
+        set rest {}
+        foreach load $loads {
+            lassign $load - - x y
+            set to_near [expr {abs($x - $near_x) + abs($y - $near_y)}]
+            set to_far [expr {abs($x - $far_x) + abs($y - $far_y)}]
+            if {$to_far < $to_near} { lappend group $load } else { lappend rest $load }
+        }
+        if {![llength $group] || ![llength $rest]} break
+        foreach name {group rest} centre {far near} {
+            set sum_x 0
+            set sum_y 0
+            foreach load [set $name] {
+                lassign $load - - x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set ${centre}_x [expr {$sum_x / [llength [set $name]]}]
+            set ${centre}_y [expr {$sum_y / [llength [set $name]]}]
+        }
+    }
+    if {![llength $group] || [llength $group] == [llength $loads]} {
+        set group [lrange $loads [expr {[llength $loads] / 2}] end]
+    }
+    return $group
+}
+proc copy_clock_driver {net driver} {
+    global block clock_ladder clock_trunk_layers clock_leaf_layers
+    set feed [[$driver findITerm A] getNet]
+    set feeder [clock_driver $feed]
+    if {$feeder eq "" || [lsearch -exact $clock_ladder [[$feeder getMaster] getName]] < 0} {
+        puts "global_route:   [$net getName] is fed by [expr {$feeder eq "" ? "a port" : [[$feeder getMaster] getName]}]; not copied"
+        return 0
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    if {[llength $loads] < 2} { return 0 }
+    set far [far_group $loads $driver_x $driver_y]
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_copy]
+    set copy_net [odb::dbNet_create $block [$net getName]_copy]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        lassign $load distance iterm x y
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+        if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    if {[$net getNonDefaultRule] ne "NULL"} { $copy_net setNonDefaultRule [$net getNonDefaultRule] }
+    set layers [expr {$registers ? $clock_leaf_layers : $clock_trunk_layers}]
+    set_net_routing -layers $layers [get_nets [$copy_net getName]]
+    puts "global_route:   [$net getName]: [llength $far] of [llength $loads] loads to a copy"
+    return 1
+}
+set clock_upsized 0
+set clock_copied 0
+set clock_sized {}
+for {set round 1} {$round <= 4} {incr round} {
+    set over [clock_nets_over $clock_net_limit]
+    puts "global_route: round $round, [llength $over] clock nets over $clock_net_limit ps"
+    if {$round == 4} {
+        foreach entry $over { puts [format "global_route:   %-40s %6.1f ps left" {*}$entry] }
+        break
+    }
+    set changed 0
+    foreach entry $over {
+        lassign $entry name slew
+        set net [$block findNet $name]
+        set driver [clock_driver $net]
+        set master [expr {$driver eq "" ? "none" : [[$driver getMaster] getName]}]
+        set step [lsearch -exact $clock_ladder $master]
+        puts [format "global_route:   %-40s %6.1f ps  %s" $name $slew $master]
+        if {$step < 0} continue
+        if {![dict exists $clock_sized [$driver getName]] && $step < [llength $clock_ladder] - 1} {
+            $driver swapMaster [[ord::get_db] findMaster [lindex $clock_ladder [expr {$step + 1}]]]
+            dict set clock_sized [$driver getName] 1
+            incr clock_upsized
+            incr changed
+        } elseif {[copy_clock_driver $net $driver]} {
+            incr clock_copied
+            incr changed
+        }
+    }
+    if {!$changed} break
+    global_connect
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+puts "global_route: $clock_upsized clock drivers sized up, $clock_copied copied"
+
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
 # Slew at SS read up to 123 ps in sign-off where the flow saw none over 90 (run r06), so the
@@ -20,25 +169,6 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 repair_timing -recover_power 100 -setup_margin $setup_margin
-
-# CLOCK LEAVES ON LONG ROUTES
-# A leaf of 22 registers within 22 um in a pin channel routed 115 um and read 52.0 ps at SS after
-# detailed route (run r12). The driver of every leaf whose registers read over 50 ps on the global
-# routes goes up from BUFx12f to BUFx16f before the cells are legalized and the nets routed again.
-set_mode func_slow
-set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set leaf_buffers {}
-foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= 50.0} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_SL"} continue
-        $inst swapMaster $leaf_master
-        dict set leaf_buffers [$inst getName] 1
-    }
-}
-puts "global_route: [dict size $leaf_buffers] clock leaf buffers up to BUFx16f"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $work/reports/congestion_final.rpt

@@ -48,8 +48,11 @@ set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 # Synthesis keeps scan flops out, but the layout may size the scan flops that replace its flops, so
-# a flop that drives far gets a stronger output instead of a buffer tree.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# a flop that drives far gets a stronger output instead of a buffer tree. SDFHx4 is barred: in the
+# sign-off power check of layout r12 its 3,210 copies drew 2.26 uW each against 0.93 uW for SDFHx1
+# and 1.41 uW for SDFHx2, and within one unit 1.2 to 1.7 uW more than SDFHx1. Its clock pin loads
+# 0.63 fF against 0.47 fF, and SDFHx2 and SDFHx3 load the clock as SDFHx1 does.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 # The kit's hold buffers are slow by design and serve hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Every Vt flavour needs fillers of its own implant.

@@ -34,3 +34,8 @@ r12-J,uncommitted,global_route,16,69749,98312,1.6,0.0,8.0,11,,46847,r12_area_rec
 r12-K,uncommitted,detail_route,16,69749,96269,2.9,0.0,7.5,12,0,46847,r12_area_recovery.rst
 r12,c7f2551,detail_route,16,69749,96250,2.8,0.0,7.3,12,0,46847,r12_area_recovery.rst
 so7,12449d3,signoff,16,69749,96250,11.0,0.0,6.7,12,0,46847,so7_signoff.rst
+r13-A,uncommitted,global_route,16,69749,96004,1.6,0.0,7.3,11,,46847,r13_drop_clock_power.rst
+r13-B,uncommitted,detail_route,16,69749,97357,2.6,0.0,3.3,6,0,46847,r13_drop_clock_power.rst
+r13-C,uncommitted,global_route,16,69749,97311,0.5,0.0,8.1,,,46847,r13_drop_clock_power.rst
+r13-D,uncommitted,global_route,16,69749,97850,-0.4,-0.0004,8.1,13,,46847,r13_drop_clock_power.rst
+r13-E,uncommitted,detail_route,16,69749,97699,4.0,0.0,7.5,2,0,46847,r13_drop_clock_power.rst
