@@ -51,6 +51,9 @@ Attempts
    * - r13-E
      - D, with SDFHx4 barred, at 6 threads
      - After the tree -39.8 ps (r12 -3.0 ps). Global route +3.1 ps, hold +8.0 ps, 0 register clock pins over 50 ps. After detailed route 97,699 cells, 17,473.5 um2, setup +4.0 ps and hold +7.5 ps in the flow's terms, no router violation. Transition check: clock 49.2 ps, data 64.9 ps, no pin over
+   * - r13-F
+     - r13 with the clock tree, the clock gates and the SRAM clock buffers in LVT in place of SLVT, at 6 threads: at TT an LVT BUFx12f spends about 17% less internal energy a transition than the SLVT one (Liberty), and the BUFx12f, most of them clock leaves, drew 13.5 mW in the power check of r13
+     - After the tree -64.8 ps, at global route -41.9 ps (TNS -3.1 ns, 142 ends, worst at the formatter's ``data_q``) with 99,156 cells: the slower tree costs more setup than repair takes back. Stopped at global route, so its power was not measured. Not kept
    * - r13
      - E at 8 threads from an unchanged build of the committed flow
      - The same final DEF as E, byte for byte (sha256 d3b0c2cc4e9c...). Placement -24.0 ps (87,784 cells), after the tree -39.8 ps, global route +3.1 ps with 2 congested places, detailed route +4.0 ps and +7.5 ps, no router violation, 0 register clock pins over 50 ps (worst 36.4 ps at an SRAM clock pin). Kept

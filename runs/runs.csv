@@ -39,3 +39,4 @@ r13-B,uncommitted,detail_route,16,69749,97357,2.6,0.0,3.3,6,0,46847,r13_drop_clo
 r13-C,uncommitted,global_route,16,69749,97311,0.5,0.0,8.1,,,46847,r13_drop_clock_power.rst
 r13-D,uncommitted,global_route,16,69749,97850,-0.4,-0.0004,8.1,13,,46847,r13_drop_clock_power.rst
 r13-E,uncommitted,detail_route,16,69749,97699,4.0,0.0,7.5,2,0,46847,r13_drop_clock_power.rst
+r13-F,uncommitted,global_route,16,69749,99156,-41.9,-3.1104,8.0,,,46847,r13_drop_clock_power.rst
