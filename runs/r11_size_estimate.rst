@@ -69,6 +69,32 @@ What it means
 - Applied to the frozen figures at 16 keys, the rule gives a core of 273.780 x 171.180 um, two sites wider than the frozen core. The 32-key outline is therefore drawn on the same basis as the frozen one.
 - The current RTL gives 101,954 and 69,749 synthesized cells, against the 96,979 and 70,952 of the first RTL in runs r01 and r02.
 
+With the flow of r13
+--------------------
+
+``make size-estimate THREADS=4`` was run again with the layout flow of commit 55aa553 (run r13), on the same synthesized netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keys
+     - Synthesized cells
+     - Placed cells
+     - Cell area (um2)
+     - Setup WNS at place (ps)
+   * - 16
+     - 69,749
+     - 87,784
+     - 16,288.7
+     - -24.0
+   * - 32
+     - 101,954
+     - 126,081
+     - 23,779.5
+     - +6.0
+
+At 16 keys this is layout r13 up to place, whose routed layout holds 97,699 cells. At 32 keys the block places 10,710 fewer cells than with the flow of release 1.0 and meets setup at place, on the same rule outline (303.426 x 189.540 um). The 16-key run took 54 s and the 32-key run 86 s. The clock tree, routing and sign-off at 32 keys were not run.
+
 Checks
 ------
 

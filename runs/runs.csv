@@ -40,3 +40,5 @@ r13-C,uncommitted,global_route,16,69749,97311,0.5,0.0,8.1,,,46847,r13_drop_clock
 r13-D,uncommitted,global_route,16,69749,97850,-0.4,-0.0004,8.1,13,,46847,r13_drop_clock_power.rst
 r13-E,uncommitted,detail_route,16,69749,97699,4.0,0.0,7.5,2,0,46847,r13_drop_clock_power.rst
 r13-F,uncommitted,global_route,16,69749,99156,-41.9,-3.1104,8.0,,,46847,r13_drop_clock_power.rst
+r13-size-16,55aa553,placement,16,69749,87784,-24.0,-0.6508,17.3,,,46847,r11_size_estimate.rst
+r13-size-32,55aa553,placement,32,101954,126081,6.0,0.0,24.2,,,56777,r11_size_estimate.rst
