@@ -169,6 +169,59 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 repair_timing -recover_power 100 -setup_margin $setup_margin
+
+# SURPLUS HOLD BUFFERS
+# Hold buffers from the repair after the tree stay when the clocks that they were put in for change
+# at global route. In sign-off run so8 (r13) the worst setup path at SS, +4.2 ps, ran from
+# m_axis_tready to a formatter register through two HB1xp67 that took 65 ps, while that register's
+# D pin had 48.4 ps of hold slack at FF. On such port paths sign-off read 4 ps less setup slack
+# than the flow, and legalizing and routing again cost some more. So a hold buffer on a path within
+# 10 ps of the setup margin at SS goes, if every path through it keeps the hold margin and 4 ps more
+# at FF in both modes with the buffer's delay there taken off.
+proc hold_through {pin} {
+    set worst 1e9
+    set delay 0.0
+    foreach scene {func_fast shift_fast} {
+        set_mode $scene
+        foreach path [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$slack < $worst} { set worst $slack }
+            set previous ""
+            foreach point [get_property $path points] {
+                set point_pin [get_property $point pin]
+                if {[get_full_name $point_pin] eq [get_full_name $pin] && $previous ne ""} {
+                    set step [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+                    if {$step > $delay} { set delay $step }
+                }
+                set previous $point
+            }
+        }
+    }
+    set_mode func_slow
+    list $worst $delay
+}
+set_mode func_slow
+set surplus [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max [expr {$setup_margin + 10.0}] -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ni $hold_cells} continue
+        dict set surplus [get_full_name $cell] $pin
+    }
+}
+set removed {}
+dict for {name pin} $surplus {
+    lassign [hold_through $pin] slack delay
+    set ok [expr {$slack - $delay >= $hold_margin + 4.0}]
+    puts [format "global_route: hold buffer %s on a path near the setup margin: hold %.1f ps at FF, %.1f ps through it%s" \
+        $name $slack $delay [expr {$ok ? ", removed" : ""}]]
+    if {$ok} { lappend removed $name }
+}
+if {[llength $removed]} { remove_buffers {*}$removed }
+puts "global_route: [llength $removed] of [dict size $surplus] hold buffers on paths within 10 ps of the setup margin removed"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $work/reports/congestion_final.rpt
