@@ -42,3 +42,8 @@ r13-E,uncommitted,detail_route,16,69749,97699,4.0,0.0,7.5,2,0,46847,r13_drop_clo
 r13-F,uncommitted,global_route,16,69749,99156,-41.9,-3.1104,8.0,,,46847,r13_drop_clock_power.rst
 r13-size-16,55aa553,placement,16,69749,87784,-24.0,-0.6508,17.3,,,46847,r11_size_estimate.rst
 r13-size-32,55aa553,placement,32,101954,126081,6.0,0.0,24.2,,,56777,r11_size_estimate.rst
+r13,55aa553,detail_route,16,69749,97699,4.0,0.0,7.5,2,0,46847,r13_drop_clock_power.rst
+so8,55aa553,signoff,16,69749,97699,4.2,0.0,7.2,2,0,46847,so8_signoff.rst
+r14-A,uncommitted,detail_route,16,69749,97699,4.0,0.0,7.5,2,0,46847,r14_surplus_hold.rst
+r14-B,uncommitted,detail_route,16,69749,97697,4.0,0.0,7.6,2,0,46847,r14_surplus_hold.rst
+r14,ac86e85,detail_route,16,69749,97681,4.0,0.0,7.5,3,0,46847,r14_surplus_hold.rst
