@@ -187,7 +187,7 @@ Results
 - R4: the floorplan stage builds the frozen outline, die 275.832 x 172.260 um (1.601:1, 47,515 um2), and the goal on die area passes in so3 and so4.
 - R5: the side-by-side bench runs differ at no port, and ``make proof-mutant-106`` proves the mutant equal in 69 s; its bad case fails as it must. The sign-off command, which takes no outside proof, still counts it as a survivor (19 of 20).
 - R6: ``doc/placement_units.png`` and ``doc/congestion_global_route.png`` show r10, and the README shows them beside the routed picture.
-- V1: ``make size-estimate`` (run r11, flow of release 1.0) gives 69,749 synthesized and 94,796 placed cells at 16 keys, and 101,954 and 136,791 at 32 keys on an outline by the plan's rule. With the flow of release 1.1 the block places 86,093 cells at 16 keys and holds 96,250 after routing (run r12). The plan and the README give these figures.
+- V1: ``make size-estimate`` (run r11, flow of release 1.0) gives 69,749 synthesized and 94,796 placed cells at 16 keys, and 101,954 and 136,791 at 32 keys on an outline by the plan's rule. With the flow of release 1.1 (run r13) the estimate gives 87,784 placed cells at 16 keys and 126,081 at 32 keys, and the block holds 97,681 cells after routing at 16 keys (run r14). The plan and the README give these figures.
 - V2: ``.ci/run`` links ``build`` to ``/var/cache/forestay_rbp/ci-build``. A run from an empty folder showed that the RTL checks of ``make ci`` came before the automotive set-up that they read, and failed; they now follow it. ``.ci/run`` with an empty HOME from a fresh clone of commit 79fb4f7 and an empty CI folder rebuilt the set-up, synthesis and every layout stage and passed 7 of 7 steps in 30 min 22 s, at a peak of 11.1 GB. Later landings reuse the stages whose inputs did not change.
 - V3: in r12 the three pins end on the die edge in the DEF and the abstract, and the DEF places ``core_clk`` from 172.068 to 172.260 um on a die 172.260 um high and the two west pins from 0 to 0.192 um. ``make check-lef-pins`` passes in so7 and notes no pin past the die.
 

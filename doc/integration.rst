@@ -6,14 +6,14 @@ The accelerator carries four Forestay-RBP blocks, one for each sparse-convolutio
 Outline
 -------
 
-The block is 1.6 times as wide as it is high, long west to east. In r12 the die is 275.832 x 172.260 um, with the core at 1.080, 0.540 to 274.752, 171.720 um, and the floorplan settings hold this outline frozen. The tile buffer macro row stands 2.196 um above the core's south edge, over a routing channel without rows, and the pin channel between the two macros of a buffer pair is 16 um.
+The block is 1.6 times as wide as it is high, long west to east. In r14 the die is 275.832 x 172.260 um, with the core at 1.080, 0.540 to 274.752, 171.720 um, and the floorplan settings hold this outline frozen. The tile buffer macro row stands 2.196 um above the core's south edge, over a routing channel without rows, and the pin channel between the two macros of a buffer pair is 16 um.
 
 Pins
 ----
 
 Signals use M1 to M7. West and east pins are on M4 and north pins on M5, 0.024 um wide and reaching 0.084 um in from the edge. The south edge has no pins. ``core_clk``, ``s_axis_tlast`` and ``s_axis_tready`` are placed by hand. They are 0.192 um long and reach in from the die edge like the other pins. The other pins are placed by edge region, so their exact positions move between layouts and the abstract is the reference.
 
-.. list-table:: Pin map (pin edges in r12, in um from the south-west corner)
+.. list-table:: Pin map (pin edges in r14, in um from the south-west corner)
    :header-rows: 1
    :widths: 10 40 12 38
 
@@ -24,27 +24,27 @@ Signals use M1 to M7. West and east pins are on M4 and north pins on M5, 0.024 u
    * - west
      - ``s_axis_tdata[511:0]``, ``s_axis_tvalid``
      - M4
-     - anywhere on the edge, r12 at 52.224 to 114.072 above the south edge
+     - anywhere on the edge, r14 at 52.224 to 114.072 above the south edge
    * - west
      - ``s_axis_tlast``, ``s_axis_tready``
      - M4
-     - side by side, 0.384 apart, midway between the tile buffer row and the degree row (r12 at 115.260 and 115.644)
+     - side by side, 0.384 apart, midway between the tile buffer row and the degree row (r14 at 115.260 and 115.644)
    * - east
      - ``m_axis_tdata[511:0]``, ``m_axis_tuser[166:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
      - M4
-     - anywhere on the edge, r12 at 14.688 to 125.400 above the south edge
+     - anywhere on the edge, r14 at 14.688 to 125.400 above the south edge
    * - north
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``, ``core_rst_n``
      - M5
-     - 0.30 to 0.66 of the width from the west edge (r12 at 82.752 to 182.040)
+     - 0.30 to 0.66 of the width from the west edge (r14 at 82.752 to 182.040)
    * - north
      - ``core_clk``
      - M5
-     - at the centre, 137.964 (r12)
+     - at the centre, 137.964 (r14)
    * - north
      - ``ahb_*``, ``hclk``, ``hresetn``
      - M5
-     - 0.68 to 0.98 of the width from the west edge (r12 at 187.584 to 270.264)
+     - 0.68 to 0.98 of the width from the west edge (r14 at 187.584 to 270.264)
    * - M9
      - ``VDD``, ``VSS``
      - M9
@@ -63,16 +63,16 @@ Each copy sits between the neighbor-search unit of its cluster on its west side 
 Halo and keep-outs
 ------------------
 
-The abstract blocks M1 to M8 over the whole die, so no top wire passes through the block below M9. M9 over the block holds the supply straps, and we keep it for the top's grid. The block's cells keep 1.08 um from the west and east edges and 0.54 um from the north and south edges, and every pin lies within the outline (r12). The top should keep a placement halo of at least 1 um around the block, so that its wires leave the 515 west and 682 east M4 pins straight.
+The abstract blocks M1 to M8 over the whole die, so no top wire passes through the block below M9. M9 over the block holds the supply straps, and we keep it for the top's grid. The block's cells keep 1.08 um from the west and east edges and 0.54 um from the north and south edges, and every pin lies within the outline (r14). The top should keep a placement halo of at least 1 um around the block, so that its wires leave the 515 west and 682 east M4 pins straight.
 
 Supply
 ------
 
-The supply pins are the block's M9 straps, 1.6 um wide and running over the core height. Each net has one strap every 10.8 um. In r12 the 26 VSS straps start at x = 2.28 um and the 25 VDD straps at x = 4.88 um (left edges), 2.6 um east of each VSS strap. M8 and M9 carry only the power grid inside the block.
+The supply pins are the block's M9 straps, 1.6 um wide and running over the core height. Each net has one strap every 10.8 um. In r14 the 26 VSS straps start at x = 2.28 um and the 25 VDD straps at x = 4.88 um (left edges), 2.6 um east of each VSS strap. M8 and M9 carry only the power grid inside the block.
 
 The top lands its grid on each strap, either with M9 straps of its grid on the same pitch and offsets, which merge with them, or with vias from the layer above. A copy's x position must then keep the block's straps on the top's 10.8 um grid. Sign-off computes the static drop with all straps held at the supply, so a strap left unfed raises the drop inside the block.
 
-The IR-drop limit is 2.5% per rail inside the block, measured from its M9 pins. The top budgets its drop down to those pins separately, because the two add. Sign-off run so7 (r12) read 2.38% on VDD (16.7 mV) and 2.76% on VSS (19.3 mV), so the VSS rail of r12 is over the limit. Both worst points lie at a macro clock buffer near the north edge, about 54.5 um from the west edge. The same run read 280.0 mW on the workload at TT, of which 212.5 mW is in the macros' Liberty views. The top should budget that power for each copy. The hand-over report Power gives the figures of the latest run.
+The IR-drop limit is 2.5% per rail inside the block, measured from its M9 pins. The top budgets its drop down to those pins separately, because the two add. Sign-off run so9 (r14) read 1.83% on VDD (12.8 mV) and 1.91% on VSS (13.4 mV), both within the limit. The worst points lie at macro clock buffers beside the degree macros near the north edge. The same run read 277.3 mW on the workload at TT, of which 212.5 mW is in the macros' Liberty views. The top should budget that power for each copy. The hand-over report Power gives the figures of the latest run.
 
 Clocks and budgets
 ------------------
@@ -113,44 +113,44 @@ Port budgets count from a reference register near the mean clock arrival at the 
 
 The top's clock tree delivers ``core_clk`` to the block's pin, and the block's registers then see it after the insertion delays below, the reference register near the mean. The neighbor-search and scatter registers on the stream ports should see the same arrival as the reference register. Timed with the models, the top gets this right by itself, because the setup, hold and clock-to-output arcs count from the clock pin.
 
-.. list-table:: Clock arrival in r12 (sign-off run so7 and the project's clock check on the same layout, in ps)
+.. list-table:: Clock arrival in r14 (sign-off run so9 and the project's clock check on the same layout, in ps)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean at the registers (so7)
+     - Mean at the registers (so9)
      - Earliest early (check)
      - Latest late (check)
    * - ``core_clk``
      - SS
-     - 272.6
-     - 234.2
-     - 330.3
+     - 263.0
+     - 222.7
+     - 322.6
    * - ``core_clk``
      - TT
-     - 206.2
-     - 182.4
-     - 244.5
+     - 198.9
+     - 171.7
+     - 242.3
    * - ``core_clk``
      - FF
-     - 173.0
-     - 149.3
-     - 209.3
+     - 167.0
+     - 140.0
+     - 209.6
    * - ``hclk``
      - SS
-     - 89.6
-     - 73.2
-     - 101.3
+     - 78.7
+     - 65.6
+     - 88.7
    * - ``hclk``
      - TT
-     - 67.9
-     - 57.2
-     - 74.8
+     - 58.9
+     - 50.8
+     - 64.8
    * - ``hclk``
      - FF
-     - 57.6
-     - 47.6
-     - 64.4
+     - 49.3
+     - 41.9
+     - 55.1
 
 The clock check extracts its own parasitics and covers every register and macro clock pin, so its arrivals differ slightly from sign-off's. The spread of the block's port registers around the mean arrival, and the skew of each clock, are given per corner in the hand-over report Clocks.
 
@@ -179,7 +179,7 @@ Both resets are active low, independent, and may be applied alone or together in
      - as above
      - as above
 
-After either reset the register file sends the configuration to the core, and ``s_axis_tready`` stays low until the core holds it, so the west side needs no extra wait. The top should drive ``core_rst_n`` glitch-free, from a register. Its paths inside the block are bounded to one core_clk period by ``set_max_delay -ignore_clock_latency``, with the port taken at the core_clk edge. In sign-off run so7 (r12) the worst of these paths at SS ends at a degree counter register (``u_degree_counters.g_bank[1].u_bank_a.u1_lookup``) with 157.2 ps of slack, and the path to ``s_axis_tready``, after its 300 ps output budget, has 184.7 ps. The timing model does not carry this bound, so the top must time its own reset path to the pin against it, with the netlist and parasitics.
+After either reset the register file sends the configuration to the core, and ``s_axis_tready`` stays low until the core holds it, so the west side needs no extra wait. The top should drive ``core_rst_n`` glitch-free, from a register. Its paths inside the block are bounded to one core_clk period by ``set_max_delay -ignore_clock_latency``, with the port taken at the core_clk edge. On layout r14, timed with the flow's timer, the functional SDC at SS and sign-off's SS parasitics of so9, the worst of these paths ends at ``u_config_crossing.u_request_sync.sync_stage[0]`` with 108.8 ps of slack, and the path to ``s_axis_tready``, after its 300 ps output budget, has 166.6 ps. The timing model does not carry this bound, so the top must time its own reset path to the pin against it, with the netlist and parasitics.
 
 Crossings
 ---------
@@ -195,7 +195,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1, and both clock pins carry the
 
 ASAP7's scan flop shifts out at its inverting output, so a chain inverts once for each flop on it, and the pattern generator must use each chain's parity. The scan chain view lists each chain with its length, lockup latches and parity, and then its cells in shift order.
 
-.. list-table:: Scan chains (r12)
+.. list-table:: Scan chains (r14)
    :header-rows: 1
 
    * - Chains
@@ -259,11 +259,11 @@ Timing models
 Each timing model is written in a session with only its own corner loaded, from the functional SDC without its port drivers (``set_driving_cell`` is left out). The arcs therefore count from the block's pins, and the top's buffers are timed on the top's side.
 
 - Delay arcs and checks carry the corner's cell derates (early and late: SS 0.95 and 1.12, TT 0.95 and 1.05, FF 0.91 and 1.05). The top must not derate the model instance again.
-- Setup and hold arcs are tables over 0 to 90 ps of clock and data transition, and the input pins carry a max_transition of 84.6 to 90 ps (r12). Clock-to-output arcs are tables over 0 to 90 ps of clock transition and 0.11 to 368.64 fF of load, each ending at its pin's max_capacitance. Output pins carry a max_capacitance of 92.16 fF, except 33 at 184.32 fF and two at 368.64 fF (r12).
+- Setup and hold arcs are tables over 0 to 90 ps of clock and data transition, and the input pins carry a max_transition of 82.8 to 90 ps (r14). Clock-to-output arcs are tables over 0 to 90 ps of clock transition and 0.11 to 184.32 fF of load, each ending at its pin's max_capacitance. Output pins carry a max_capacitance of 92.16 fF, except 39 at 184.32 fF (r14).
 - The models cover functional mode only. With ``scan_en`` and ``test_mode`` at 0 the scan ports have no arcs. Shift mode is timed at the top with the netlist, the parasitics and the shift SDC.
-- The 740.7 ps bound on ``core_rst_n`` is a ``set_max_delay -ignore_clock_latency``, which the model does not hold. Flat, that bound has 157.2 ps of slack at SS in sign-off run so7 (r12). See Resets.
+- The 740.7 ps bound on ``core_rst_n`` is a ``set_max_delay -ignore_clock_latency``, which the model does not hold. Flat, that bound has 108.8 ps of slack at SS on r14, with sign-off's parasitics of so9. See Resets.
 
-.. list-table:: Clock pin loads (r12)
+.. list-table:: Clock pin loads (r14)
    :header-rows: 1
 
    * - Pin
@@ -271,10 +271,10 @@ Each timing model is written in a session with only its own corner loaded, from 
      - TT (fF)
      - FF (fF)
    * - ``core_clk``
-     - 3.22
+     - 3.21
      - 3.41
      - 3.71
    * - ``hclk``
-     - 2.60
-     - 2.79
-     - 3.09
+     - 3.37
+     - 3.57
+     - 3.86

@@ -160,7 +160,7 @@ Size
 
 The first synthesis gave 96,979 cells at 32 keys and 70,952 at 16 keys, and placement added about a third. ``SORT_WINDOW`` is 16, the size of the range that came nearest to the first estimate of 82,000 placed cells (runs r01 and r02).
 
-The block's own estimate now comes from the runs (``make size-estimate``, run r11, with the flow of release 1.0). At 16 keys synthesis gives 69,749 cells and placement 94,796. At 32 keys synthesis gives 101,954 and placement 136,791, on an outline drawn by the rule under Floorplan (303.4 x 189.5 um, a die 20% over the 47,813 um2 limit), where setup at placement is 7.3 ps short. The layout adds more cells with the clock tree, hold repair and routing. With the flow of release 1.1 (run r13) the estimate gives 87,784 placed cells at 16 keys and 126,081 at 32 keys, where setup at placement is met, and the block holds 97,699 cells after routing at 16 keys (runs r11 and r13). Both sizes stay under the locked ceiling of 164,000 cells.
+The block's own estimate now comes from the runs (``make size-estimate``, run r11, with the flow of release 1.0). At 16 keys synthesis gives 69,749 cells and placement 94,796. At 32 keys synthesis gives 101,954 and placement 136,791, on an outline drawn by the rule under Floorplan (303.4 x 189.5 um, a die 20% over the 47,813 um2 limit), where setup at placement is 7.3 ps short. The layout adds more cells with the clock tree, hold repair and routing. With the flow of release 1.1 (run r13) the estimate gives 87,784 placed cells at 16 keys and 126,081 at 32 keys, where setup at placement is met, and the block holds 97,681 cells after routing at 16 keys (runs r11 and r14). Both sizes stay under the locked ceiling of 164,000 cells.
 
 Clocks and resets
 -----------------

@@ -33,3 +33,8 @@ Runs
    * - r14
      - B, on paths within 10 ps of the setup margin
      - Global route: 18 of 24 hold buffers removed, each with 41.7 to 50.0 ps of hold at FF through it before and 25.8 to 26.5 ps of its own delay there; hold +8.0 ps, 3 congested places. After detailed route +4.0 ps setup and +7.5 ps hold in the flow's terms (the flow's worst setup path is the port-to-port path), 97,681 cells, 17,472.4 um2, no router violation, 0 register clock pins over 50 ps. Kept
+
+Sign-off
+--------
+
+``signoff run --only slack`` on the working build of r14, before its whole run, read setup +19.4 ps at SS and hold +7.2 ps at FF, with the worst setup path again from ``m_axis_tready`` to a formatter register. The whole sign-off run so9 (``runs/so9_signoff.rst``), from a fresh clone of ac86e85, read setup +19.4 ps at SS and hold +7.2 ps at FF, with 97,681 placed cells, 17,472.4 um2 and 64.77 mW of standard-cell power.

@@ -47,3 +47,4 @@ so8,55aa553,signoff,16,69749,97699,4.2,0.0,7.2,2,0,46847,so8_signoff.rst
 r14-A,uncommitted,detail_route,16,69749,97699,4.0,0.0,7.5,2,0,46847,r14_surplus_hold.rst
 r14-B,uncommitted,detail_route,16,69749,97697,4.0,0.0,7.6,2,0,46847,r14_surplus_hold.rst
 r14,ac86e85,detail_route,16,69749,97681,4.0,0.0,7.5,3,0,46847,r14_surplus_hold.rst
+so9,ac86e85,signoff,16,69749,97681,19.4,0.0,7.2,3,0,46847,so9_signoff.rst
