@@ -178,3 +178,4 @@ clean-flow:
 -include checks/views.mk
 -include scripts/handover.mk
 -include scripts/size_estimate.mk
+-include eco/eco.mk

@@ -106,7 +106,7 @@ A record is 64 bits.
    * - 62:58
      - OFFSET, kernel offset 0 to 26
    * - 57:29
-     - IN_INDEX, input voxel index
+     - IN_INDEX, input voxel index. From release 1.2, 0x1FFF_FFFF is reserved for a neighbor outside the voxel grid
    * - 28:0
      - OUT_INDEX, output voxel index
 
@@ -122,6 +122,9 @@ Each record of an accepted beat is checked against the configuration that its ti
 * OFFSET is above 26.
 * OFFSET_MASK bit OFFSET is 0.
 * OUT_INDEX bits 2:0 differ from the slot number.
+* IN_INDEX is 0x1FFF_FFFF, the reserved index (release 1.2 and later).
+
+Releases 1.0 and 1.1 have only the first three checks and keep a record with the reserved index. A record that fails more than one check is still counted once. A null record is never checked, so a null record that carries the reserved index leaves DROP_COUNT unchanged.
 
 A dropped record and every null record leave the block as 64 zero bits. A kept record leaves unchanged. In the rest of this document "record" means a kept record, and the work W of a tile is its number of kept records.
 
