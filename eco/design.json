@@ -71,7 +71,9 @@
       "+test=config",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=reserved",
+      "+test=reserved +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
