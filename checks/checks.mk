@@ -186,3 +186,27 @@ check-clock-skew-bad: check-layout-input
 	@mkdir -p $(CHECKS_DIR)/bad
 	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=SS CHECK_EDIT=$(CASES)/unbalanced_clock.tcl CHECK_SPEF=$(CHECKS_DIR)/bad/SS.spef \
 		$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/clock_skew.log hclk_skew_ps_SS $(CHECK_OPENROAD) checks/clock_skew.tcl
+
+# RESET BOUND
+# Only the layout tool reads the flow's databases back, so it runs this timing in place of the
+# open timer. The SPEF must be extracted from the same database, as the views stage does.
+RESET_BOUND_ODB ?= $(FLOW_DIR)/fill.odb
+RESET_BOUND_SPEF ?= $(FLOW_DIR)/views/forestay_rbp.SS.spef
+RESET_BOUND_TIMER = $(PNR_TOOL) -threads $(CHECK_THREADS) -no_init -no_splash -exit
+reset_bound_env = RESET_BOUND_ODB=$(RESET_BOUND_ODB) RESET_BOUND_SPEF=$(RESET_BOUND_SPEF) \
+	THREADS=$(CHECK_THREADS) FLOW_DIR=$(FLOW_DIR) PROJECT_ROOT=$(CURDIR)
+
+.PHONY: reset-bound reset-bound-bad
+
+reset-bound:
+	@rm -f $(CHECK_REPORTS)/reset_bound.txt
+	@status=0; \
+	$(reset_bound_env) RESET_BOUND_REPORT=$(CHECK_REPORTS)/reset_bound.txt \
+		$(CHECK_RUN) $(CHECK_REPORTS)/reset_bound.log $(RESET_BOUND_TIMER) checks/reset_bound.tcl || status=1; \
+	grep "^reset bound:" $(CHECK_REPORTS)/reset_bound.log || { echo "reset-bound: no figure line" >&2; status=1; }; \
+	exit $$status
+
+reset-bound-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(reset_bound_env) RESET_BOUND_SDC=$(CASES)/reset_late_arrival.sdc RESET_BOUND_REPORT=$(CHECKS_DIR)/bad/reset_bound.txt \
+		$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/reset_bound.log reset_worst_slack_ps $(RESET_BOUND_TIMER) checks/reset_bound.tcl

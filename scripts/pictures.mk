@@ -19,8 +19,9 @@ UNITS_PNG ?= $(PICTURE_DIR)/units.png
 CONGESTION_PNG ?= $(PICTURE_DIR)/congestion.png
 CONGESTION_GRID := $(PICTURE_DIR)/congestion_grid.txt
 PICTURE_CASES := tests/cases/pictures
+KLAYOUT ?= klayout
 
-.PHONY: picture-units picture-congestion picture-units-bad picture-ir picture-ir-bad
+.PHONY: picture-units picture-congestion picture-units-bad picture-ir picture-ir-bad picture-eco
 
 picture-units:
 	@mkdir -p $(dir $(UNITS_PNG))
@@ -87,3 +88,17 @@ picture-ir-bad:
 		> $(IR_BAD)/good.log 2>&1 \
 		|| { cat $(IR_BAD)/good.log >&2; echo "picture-ir failed the case without the row cut short" >&2; exit 1; }
 	@echo "picture-ir failed on the VSS row cut short and drew the case without it, as it must"
+
+# ECO
+# The layout after the ECO, with the cells that it added, resized or removed against the start layout:
+#   make picture-eco ECO_PICTURE_DEF=/tmp/eco_trial.def
+ECO_DIR ?= build/eco
+ECO_PICTURE_START ?= $(FLOW_DIR)/final.def
+ECO_PICTURE_DEF ?= $(ECO_DIR)/final.def
+ECO_PNG ?= $(ECO_DIR)/reports/layout_eco.png
+ECO_PICTURE_WIDTH ?= 1200
+
+picture-eco:
+	@mkdir -p $(dir $(ECO_PNG))
+	$(KLAYOUT) -zz -rd start=$(ECO_PICTURE_START) -rd eco=$(ECO_PICTURE_DEF) -rd png=$(ECO_PNG) \
+		-rd platform=$(PLATFORM_DIR) -rd width=$(ECO_PICTURE_WIDTH) -r scripts/picture_eco.py
