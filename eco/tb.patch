@@ -1,6 +1,18 @@
 --- a/tb/forestay_rbp_tb.sv
 +++ b/tb/forestay_rbp_tb.sv
-@@ -1250,6 +1250,399 @@
+@@ -925,8 +925,9 @@
+     ahb_read_unchecked(OVERLONG_COUNT, value, address_time);
+     if (value != model.overlong_count[31:0]) fail($sformatf("OVERLONG_COUNT reads %0d, expected %0d", value, model.overlong_count));
+     ahb_read_unchecked(IN_STALL_COUNT, value, address_time);
+-    if (value < in_stall_late[31:0] || value > in_stall_all[31:0])
+-      fail($sformatf("IN_STALL_COUNT reads %0d, expected %0d to %0d", value, in_stall_late, in_stall_all));
++    if (value != in_stall_late[31:0])
++      fail($sformatf("IN_STALL_COUNT reads %0d, expected %0d, the stall cycles from the synchronizer's release on (%0d with the three edges before it)",
++                     value, in_stall_late, in_stall_all));
+     ahb_read_unchecked(OUT_STALL_COUNT, value, address_time);
+     if (value != out_stall[31:0]) fail($sformatf("OUT_STALL_COUNT reads %0d, expected %0d", value, out_stall));
+     ahb_read_unchecked(TILE_COUNT, value, address_time);
+@@ -1250,6 +1251,399 @@
      push_random_tile(TILE_BEATS, 60, 512);
    endtask
  
@@ -400,11 +412,81 @@
    // TILE LENGTHS
    task automatic test_tiles();
      int lengths[$] = '{256, 64, 256, 1, 256, 8, 8, 8, 256, 2, 3, 5, 4, 256, 7, 7, 256};
-@@ -1760,6 +2153,7 @@
+@@ -1486,6 +1880,27 @@
+       check_config_registers();
+     end
+ 
++    // A beat waits through a core reset and its release. The synchronizer
++    // holds the core in reset up to the third core_clk edge after core_rst_n
++    // rises, so IN_STALL_COUNT takes the waiting cycles from there on and
++    // none of the three before.
++    sink_mode = SINK_READY;
++    wait_drain();
++    fork
++      core_reset_pulse(16);
++      begin
++        wait (!core_rst_n);
++        push_random_tile(4);
++      end
++    join
++    wait_config_settled();
++    wait_drain();
++    if (in_stall_all - in_stall_late != 3)
++      fail($sformatf("the waiting beat stalled in %0d of the three edges before the release, expected 3",
++                     in_stall_all - in_stall_late));
++    if (in_stall_late == 0) fail("the waiting beat was taken at once after the release");
++    check_counters_quiet();
++
+     // Test mode inside a core reset, which takes the reset straight from the
+     // port while the ports must stay as the reset sets them. test_mode falls
+     // again before the reset ends, because every gated register loads in
+@@ -1514,6 +1929,32 @@
+     end
+   endtask
+ 
++  // TILE_COUNT PAST 16 BITS
++  // One-beat tiles of null records, fed a few at a time, until TILE_COUNT
++  // has carried into its upper half.
++  task automatic tile_count_carry(longint tiles);
++    longint target;
++    bit [511:0] beats[$];
++    sink_mode = SINK_READY;
++    source_gap_percent = 0;
++    beats.push_back('0);
++    target = model.tiles_in + tiles;
++    while (model.tiles_in + source_queue.size() < target) begin
++      if (source_queue.size() < 8) push_tile(beats);
++      else @(posedge core_clk);
++    end
++    wait_drain(4000000);
++    check_counters_quiet();
++  endtask
++
++  // Not in the sign-off list, since it runs for about 1.5 million core cycles.
++  task automatic test_tile_count();
++    longint start_cycle;
++    start_cycle = core_cycle;
++    tile_count_carry(65540);
++    $display("TILE_COUNT carry: %0d tiles in %0d cycles", model.tile_count, core_cycle - start_cycle);
++  endtask
++
+   // REGISTER-FILE RESET
+   task automatic test_ahb_reset();
+     ahb_op_t ops[$];
+@@ -1732,6 +2173,7 @@
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("period_ns=%f", core_period));
++    if (test_name == "tile_count") limit_ns = 1500000;
+     void'($value$plusargs("limit_ns=%d", limit_ns));
+     debug = $test$plusargs("debug");
+     void'($value$plusargs("error_limit=%d", error_limit));
+@@ -1760,6 +2202,8 @@
        "core_reset": test_core_reset();
        "ahb_reset": test_ahb_reset();
        "both_resets": test_both_resets();
 +      "reserved": test_reserved();
++      "tile_count": test_tile_count();
        default: fail({"unknown test ", test_name});
      endcase
  

@@ -1,6 +1,6 @@
 MUTANTS_MK := $(lastword $(MAKEFILE_LIST))
 
-.PHONY: proof-mutant-106 proof-mutant-106-unreset proof-mutant-bad mutant-pair-106
+.PHONY: proof-mutant-106 proof-mutant-106-unreset proof-mutant-bad mutant-pair-106 proof-row-index proof-row-index-bad
 
 MUTANT_DIR ?= build/mut
 MUTANT_PROOF := tests/mutants/proof/prove.sh
@@ -31,6 +31,20 @@ proof-mutant-bad:
 	if ! grep -q "guarantee breaks: .*mutant_row_write == row_write" $(MUTANT_DIR)/proof_ingest_bad.txt; then \
 		echo "proof-mutant-bad: the proof failed, but not on the row write" >&2; exit 1; fi; \
 	echo "proof-mutant-bad: the bad mutant writes a row that the design does not, as it must"
+
+# SORTER ROW INDEX
+# A mutant of the row index increment changes the next index only at a valid
+# row that leaves its window open while the index is already 1. The proof
+# shows that the readout never sends such a row at 16 keys.
+ROW_INDEX_PROOF := tests/mutants/proof/row_index.sh
+
+proof-row-index:
+	@PROOF_BUDGET_S=$(MUTANT_PROOF_BUDGET_S) $(ROW_INDEX_PROOF) design $(MUTANT_DIR)/proof_row_index
+
+proof-row-index-bad:
+	@if PROOF_BUDGET_S=$(MUTANT_PROOF_BUDGET_S) $(ROW_INDEX_PROOF) bad $(MUTANT_DIR)/proof_row_index; then \
+		echo "proof-row-index-bad: the bad case was proved" >&2; exit 1; \
+	else echo "proof-row-index-bad: the bad case failed, as it must"; fi
 
 # SIDE BY SIDE
 # Every run of the bench with design and mutant behind the ports; a run fails
