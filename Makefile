@@ -18,17 +18,18 @@ SDC := constraints/func.sdc constraints/shift.sdc
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # Every stage target runs its step only when the contents of its inputs changed.
-.PHONY: ci ci-function signoff all kit synth floorplan pdn taps scan_swap global_place scan_stitch place \
+.PHONY: ci ci-function ci-function-eco signoff signoff-1.1 all kit synth floorplan pdn taps scan_swap global_place scan_stitch place \
 	cts global_route detail_route fill gds views route final early \
 	floorplan-check floorplan-check-bad picture clean-flow versions
 
-all: final
+all: final eco
 
 # Landing checks of the flow: through detailed routing, then the early sign-off and the floorplan check.
 # LANDING CHECKS
 # Every step runs even after a failure, and the last line counts them.
 CI_OUT := build/signoff/ci
-CI_STEPS := ci-function fill equiv equiv-bad early floorplan-check floorplan-check-bad
+CI_STEPS := ci-function fill equiv equiv-bad early floorplan-check floorplan-check-bad \
+	ci-function-eco eco-layout eco-equiv
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -43,14 +44,30 @@ ci:
 
 # The sign-off command reads the corners' Liberty from the automotive set-up, so that comes first.
 ci-function: kit
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)
+
+# Release 1.2 ships the ECO, so the mutants and coverage run on its patched copies.
+ci-function-eco: kit eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)_eco
 
 # SIGN-OFF
-# The whole run, then the project's own checks on the same layout.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
-SIGNOFF_FLAGS ?=
+# Release 1.2 is the ECO'd layout: the whole run of its configuration, then the project's own
+# checks on the same layout. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 # Every step runs even after a failure, and the target fails at the end if any of them failed.
-signoff: final
+SIGNOFF_FLAGS ?=
+signoff: final eco
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-views-checks || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-equiv-release-1.1 || status=1; \
+	$(MAKE) --no-print-directory check-clock-wiring || status=1; \
+	$(MAKE) --no-print-directory eco-reset-bound || status=1; \
+	exit $$status
+
+# Release 1.1, layout r14 as the flow builds it.
+signoff-1.1: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -67,17 +84,23 @@ kit:
 		tclsh scripts/make_kit.tcl $(PLATFORM_DIR) $(KIT_DIR)
 
 # SYNTHESIS
-synth: kit
-	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no files" >&2; exit 1; }
-	@$(STAGE) synth $(FLOW_DIR)/synth.v $(FLOW_DIR)/synth.log \
-		$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc $(KIT_DIR)/manifest.txt -- \
-		env DESIGN_JSON=$(DESIGN_JSON) NETLIST=$(FLOW_DIR)/synth.v REPORT_DIR=$(FLOW_DIR)/reports \
+# synthesis DESIGN FILE, ITS RTL FILES, OUTPUT FOLDER
+# The ECO synthesizes its patched copy with the same call.
+define synthesis
+	@test -n "$(2)" || { echo "synth: $(1) lists no files" >&2; exit 1; }
+	@$(STAGE) synth $(3)/synth.v $(3)/synth.log \
+		$(1) $(2) tools/synth.tcl tools/tools.mk constraints/func.sdc $(KIT_DIR)/manifest.txt -- \
+		env DESIGN_JSON=$(1) NETLIST=$(3)/synth.v REPORT_DIR=$(3)/reports \
 		KIT_LIBS="$(KIT_DIR)/lib/SS/*.lib" \
 		MACRO_LIBS="$(KIT_DIR)/lib/macros/fakeram_256x128.lib $(KIT_DIR)/lib/macros/fakeregfile_64x64.lib" \
 		SDC=constraints/func.sdc SDC_DIR=/opt/signoff \
 		DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*" \
 		SIGNOFF_MODE=func SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS \
 		$(SYNTHESIZE)
+endef
+
+synth: kit
+	$(call synthesis,$(DESIGN_JSON),$(RTL_FILES),$(FLOW_DIR))
 
 # LAYOUT STAGES
 # stage NAME, PREVIOUS RESULT, EXTRA INPUTS
@@ -178,4 +201,5 @@ clean-flow:
 -include checks/views.mk
 -include scripts/handover.mk
 -include scripts/size_estimate.mk
+-include checks/eco_checks.mk
 -include eco/eco.mk

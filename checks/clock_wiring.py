@@ -316,7 +316,16 @@ def multiset_difference(first, second):
     return sorted(only_first), sorted(only_second)
 
 
-def compare_clock_net(name, start, eco):
+FLAVOUR = re.compile(r"^(.*)_(R|L|SL)$")
+
+
+def same_cell_other_flavour(old_master, new_master):
+    old = FLAVOUR.match(old_master)
+    new = FLAVOUR.match(new_master)
+    return bool(old and new and old.group(1) == new.group(1))
+
+
+def compare_clock_net(name, start, eco, swaps, swapped):
     """Lines that describe every difference of one clock net, none if it is the same."""
     before = start.nets[name]
     after = eco.nets[name]
@@ -359,21 +368,26 @@ def compare_clock_net(name, start, eco):
             lines.append(f"  cell {owner} is missing from the COMPONENTS of the "
                          f"{'start' if old is None else 'ECO'} DEF")
         elif old != new:
-            lines.append(f"  cell {owner}: {old[0]} {old[1]} -> {new[0]} {new[1]}")
+            # A listed threshold-voltage swap keeps the cell's footprint, pins and place.
+            if owner in swaps and old[1] == new[1] and same_cell_other_flavour(old[0], new[0]):
+                swapped.add(owner)
+            else:
+                lines.append(f"  cell {owner}: {old[0]} {old[1]} -> {new[0]} {new[1]}")
     return lines
 
 
-def compare(start, eco, report):
+def compare(start, eco, report, swaps):
     clock = sorted(name for name, net in start.nets.items() if net.use == "CLOCK")
     clock_set = set(clock)
     eco_clock = {name for name, net in eco.nets.items() if net.use == "CLOCK"}
     differing = []
+    swapped = set()
     for name in clock:
         if name not in eco.nets:
             report(f"DIFFER {name}: USE CLOCK in the start DEF, missing from the ECO DEF")
             differing.append(name)
             continue
-        lines = compare_clock_net(name, start, eco)
+        lines = compare_clock_net(name, start, eco, swaps, swapped)
         if name not in eco_clock:
             lines.insert(0, f"  USE CLOCK in the start DEF, USE {eco.nets[name].use} in the ECO DEF")
         if lines:
@@ -410,6 +424,9 @@ def compare(start, eco, report):
         report(f"  rerouted: {name}")
     if len(rerouted) > SHOWN_OTHER_NETS:
         report(f"  and {len(rerouted) - SHOWN_OTHER_NETS} more")
+    if swaps:
+        report(f"clock sinks: {len(swapped)} of {len(swaps)} listed cells swapped to another threshold voltage "
+               f"in place, each on a clock net whose wiring is unchanged")
     report(f"CHECK clock_nets_compared {len(clock)} >0 {'PASS' if clock else 'FAIL'}")
     report(f"CHECK clock_nets_differing {len(differing)} 0 {'PASS' if not differing else 'FAIL'}")
     report(f"CHECK clock_nets_gained {len(gained)} 0 {'PASS' if not gained else 'FAIL'}")
@@ -420,6 +437,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--eco", required=True, help="DEF after the ECO")
+    parser.add_argument("--swaps", help="cells whose threshold voltage the ECO changed, one name first on each line")
     args = parser.parse_args()
 
     def report(line):
@@ -453,10 +471,17 @@ def main():
 
     report("Each clock net is compared on its wires, vias and rectangles (as a multiset of shapes with "
            "absolute coordinates), its pin list, its nondefault rule, the DEF vias it uses, "
-           "and the master and placement of its cells and ports. Not compared: the SOURCE, WEIGHT and PROPERTY "
+           "and the master and placement of its cells and ports, where a listed cell may change only its "
+           "threshold voltage. Not compared: the SOURCE, WEIGHT and PROPERTY "
            "of a net, the special nets and the geometry of LEF vias.")
     report("")
-    passed = compare(start, eco, report)
+    swaps = set()
+    if args.swaps:
+        if not Path(args.swaps).is_file():
+            report(f"clock wiring: FAIL, missing list of swapped cells {args.swaps}")
+            return 2
+        swaps = {line.split()[0] for line in Path(args.swaps).read_text().splitlines() if line.strip()}
+    passed = compare(start, eco, report, swaps)
     report(f"clock wiring: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 

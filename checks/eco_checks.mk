@@ -10,15 +10,17 @@ ECO_DEF ?= $(ECO_DIR)/final.def
 ECO_REPORTS ?= $(ECO_DIR)/reports
 CLOCK_WIRING_REPORT ?= $(ECO_REPORTS)/clock_wiring.txt
 CLOCK_WIRING_BAD ?= $(ECO_REPORTS)/clock_wiring_bad
+CLOCK_WIRING_SWAPS ?= $(ECO_REPORTS)/resized_cells.txt
 ECO_CASES := tests/cases/checks
 
 .PHONY: check-clock-wiring check-clock-wiring-bad
 
 # CLOCK WIRING
-CLOCK_WIRING_LINES := ^(CHECK|clock wiring:|other nets:|  rerouted:|  and [0-9]|DIFFER|unparsed:)
+CLOCK_WIRING_LINES := ^(CHECK|clock wiring:|clock sinks:|other nets:|  rerouted:|  and [0-9]|DIFFER|unparsed:)
 check-clock-wiring:
 	@mkdir -p $(dir $(CLOCK_WIRING_REPORT))
-	@$(PYTHON) checks/clock_wiring.py --start $(START_DEF) --eco $(ECO_DEF) > $(CLOCK_WIRING_REPORT) 2>&1; status=$$?; \
+	@$(PYTHON) checks/clock_wiring.py --start $(START_DEF) --eco $(ECO_DEF) --swaps $(CLOCK_WIRING_SWAPS) \
+		> $(CLOCK_WIRING_REPORT) 2>&1; status=$$?; \
 	grep -E "$(CLOCK_WIRING_LINES)" $(CLOCK_WIRING_REPORT); \
 	if [ $$status -gt 1 ]; then grep -vE "$(CLOCK_WIRING_LINES)" $(CLOCK_WIRING_REPORT) | tail -n 5 >&2; fi; \
 	if [ $$status -ne 0 ]; then echo "check-clock-wiring: FAIL (exit $$status), see $(CLOCK_WIRING_REPORT)" >&2; exit 1; fi
