@@ -173,6 +173,71 @@ Release 1.0 (commit 1d7bb06, layout r10) was read against the requirements after
      - Each shape is placed by its centre half its length inside the die, so it ends on the edge
      - ``make check-lef-pins`` on the release layout
 
+Review of the ECO plan
+----------------------
+
+The plan for the functional ECO of release 1.2 (a fourth record check that drops a valid record with IN_INDEX 0x1FFF_FFFF, added as a patch to copies of the RTL, model and testbench and as a scripted stage on layout r14) was read against the requirements, the interface, the ingest RTL and the sign-off command's help on frozen layouts and equivalence, before any of it was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A one-beat tile with one valid reserved-index record in slot 3 (OFFSET 5, mask bit set). If the term gated only the row register, the histogram would already have counted the record through ``head_keep`` on the same edge, giving W = 1 where 0 is required. Gating every endpoint would cost over 700 gates
+     - serious
+     - The term joins ``head_keep`` of each slot, and no flop is added. The endpoints behind ``head_keep`` are timed at SS before and after the ECO against the +8.0 ps margin
+     - ``test=reserved`` (the one-beat tile first), and the endpoint table of the ECO run record
+   * - E2
+     - A null record (VALID 0) carrying the reserved index. An RTL that left VALID out of the term would count it in DROP_COUNT, and the random null records of the bench carry that index once in 2\ :sup:`29`
+     - moderate
+     - The tests add null records with the reserved index, with DROP_COUNT unchanged
+     - ``test=reserved`` (null records in slots 0, 2, 5 and 7, and a tile of null records only), mutants of the patched bench
+   * - E3
+     - The incremental route moves neighbouring nets and clock trunks, and ``[frozen]`` compares the clock tree's cells, places and sinks, not its wires, while r14 has little clock transition and hold in hand
+     - serious
+     - Every unchanged net keeps its wiring while the changed nets are routed, the clock nets above all. An own check compares every clock net's wiring with r14's
+     - ``make check-clock-wiring`` on the ECO'd layout and its bad case, and the whole sign-off run of the ECO'd layout
+   * - E4
+     - The ECO stage would read sign-off's parasitics, which neither make nor CI produces
+     - moderate
+     - The stage reads the flow's own extraction of r14 from the views stage, cached by content like every stage
+     - ``make eco-route`` in CI, from an empty folder and from one that holds r14's stages (README)
+   * - E5
+     - The ECO's configuration carried none of the three goals of release 1.1, so its run would show no goal open although the ECO adds cells and power
+     - moderate
+     - The three goals are carried over unchanged and listed in ``signoff/pending`` with the ECO's figures
+     - The whole sign-off run of the ECO's configuration
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (commit 8b4a5ed, layout r14) was rebuilt from a clean checkout with an empty build folder. The flow gave the same final DEF as sign-off run so9 (sha256 35d1f22895a7) in 34 min, and the sign-off run passed every check that it reached before it was stopped on purpose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V4
+     - The README and the release notes rebuilt release 1.0 from a tag, and a clone carries no tag
+     - moderate
+     - Releases are named by commit, with the commands that rebuild each one
+     - README (Releases)
+   * - V5
+     - The integration notes gave the ``core_rst_n`` bound of r14 by one method and that of r12 by another
+     - moderate
+     - ``make reset-bound`` times the bound one way on any layout and says how, and fails on a late arrival in its bad case
+     - ``make reset-bound`` on r14 and on the ECO'd layout (integration notes)
+
 Results
 -------
 

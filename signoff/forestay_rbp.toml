@@ -117,11 +117,11 @@ reason = "reset assertion through the synchronizer's asynchronous clear; the res
 # The abstract and the timing models that the top reads, as make views-copy keeps them.
 
 [[rebuilt]]
-committed = "views/forestay_rbp.lef"
+committed = "views/release-1.1/forestay_rbp.lef"
 built = "build/flow/views/forestay_rbp.lef"
 
 [[rebuilt]]
-committed = "views/forestay_rbp.*.lib"
+committed = "views/release-1.1/forestay_rbp.*.lib"
 built = "build/flow/views/forestay_rbp.*.lib"
 
 # GOALS
