@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 of Forestay-RBP is the hard macro of layout run r14, with its hand-off views, hand-over reports and integration notes. The RTL is that of commit 3a0110c, unchanged since release 1.0, and the layout flow that of commit ac86e85. Release 1.0 (layout r10) still rebuilds from its tag ``release-1.0``, commit 1d7bb06.
+Release 1.1 of Forestay-RBP is the hard macro of layout run r14, with its hand-off views, hand-over reports and integration notes. The RTL is that of commit 3a0110c, unchanged since release 1.0, and the layout flow that of commit ac86e85. Release 1.0 (layout r10) still rebuilds from its commit, 1d7bb06, and release 1.1 from commit 8b4a5ed, as the README gives.
 
 Release 1.1 takes out of the layout cells and power that it added without need, inside the frozen outline and without touching the function. Against release 1.0 it holds 8,576 fewer placed cells, 494 um2 less cell area and 2.8 mW less standard-cell power at the workload, with the same die and the same RTL, and every target of release 1.0 still met. The three goals of this release (placed cells, cell area and standard-cell power) are not met, and stay open after three recorded kinds of attempt each.
 
@@ -164,7 +164,7 @@ Each item is a row of ``signoff/pending``.
 Views
 -----
 
-The views are rebuilt by ``make`` from the committed files, in ``build/flow/views``. The abstract and the three timing models are also kept under ``views/`` and are those of r14. The sign-off's ``rebuilt`` check compares them with the views that it has just built. Each timing model is written in a session of its own, with only its corner loaded.
+The views are rebuilt by ``make`` from the committed files, in ``build/flow/views``. The abstract and the three timing models of r14 are also kept in the repository, under ``views/release-1.1`` since release 1.2, and ``make signoff-1.1`` compares them. The sign-off's ``rebuilt`` check compares them with the views that it has just built. Each timing model is written in a session of its own, with only its corner loaded.
 
 The view checks passed on r14 in so9: ``make check-model-timing`` read every model within -5.22 ps (pessimistic) and +0.75 ps (optimistic) of the flat block, in 63 comparisons over the three corners, against -8 and +2 ps, and ``make check-lef-pins`` found the abstract's size, pins, straps and blockages equal to the DEF, with no pin past the die. The ``rebuilt`` check of so9 passed.
 
@@ -174,8 +174,9 @@ Commits
 -------
 
 - 3a0110c: RTL, unchanged since release 1.0.
-- 1d7bb06: release 1.0, tag ``release-1.0``.
+- 1d7bb06: release 1.0.
 - c7f2551: layout flow of run r12.
 - 55aa553: layout flow of run r13 and its views; the commit that so8 was run on.
-- ac86e85: layout flow of run r14 and its views; the commit that so9 was run on, and the release.
+- ac86e85: layout flow of run r14 and its views; the commit that so9 was run on.
+- 8b4a5ed: release 1.1, with these notes and the README of release 1.1.
 - The commits after ac86e85 hold documents and run records only: these notes, the records of so8 and so9, the hand-over reports, the integration notes and the README of release 1.1.

@@ -91,3 +91,16 @@ eco-equiv-release-1.1:
 	if [ $$status -eq 0 ]; then echo "eco-equiv-release-1.1: the ECO'd netlist was proved equal to release 1.1" >&2; exit 1; fi; \
 	grep -q "differ" $(ECO_DIR)/eq_release_1.1.log || { echo "eco-equiv-release-1.1: the proof failed without a differing point" >&2; exit 1; }; \
 	echo "eco-equiv-release-1.1: the ECO'd netlist differs from release 1.1, as it must"
+
+# HAND-OVER REPORTS OF THE ECO'D LAYOUT
+# From the whole sign-off run of the ECO's configuration:
+#   make eco-handover-reports RUN=so10
+ECO_SIGNOFF := build/signoff/$(DESIGN)_eco1
+
+.PHONY: eco-handover-reports
+
+eco-handover-reports:
+	@$(MAKE) --no-print-directory picture-ir handover-reports RUN=$(RUN) IR_SIGNOFF=$(ECO_SIGNOFF) \
+		PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_DIR=$(ECO_DIR)/pictures HANDOVER_SIGNOFF=$(ECO_SIGNOFF) \
+		HANDOVER_CHECKS=$(ECO_CHECKS_DIR) HANDOVER_DEF=$(ECO_DIR)/final.def \
+		HANDOVER_CHAINS=$(ECO_DIR)/views/$(DESIGN).scan_chains.txt

@@ -110,6 +110,57 @@ proc neighbour_groups {items sizes} {
     return $groups
 }
 
+proc box_middle {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Groups of flops for the first gates, built around the flop farthest out first, so that no flop's
+# output runs far to its gate: the added wire slows the flop's own net. Of two orders of the group
+# sizes, the one with the shorter longest tap is kept.
+proc cluster_groups {items sizes} {
+    set best {}
+    set best_reach inf
+    foreach order [list $sizes [lreverse $sizes]] {
+        set left $items
+        set groups {}
+        set reach 0
+        foreach size $order {
+            set middle [centroid [lmap item $left {lindex $item 1}]]
+            set seed 0
+            set far -1
+            foreach item $left index [lsearch -all $left *] {
+                set d [distance [lindex $item 1] $middle]
+                if {$d > $far} { set far $d; set seed $index }
+            }
+            set group [list [lindex $left $seed]]
+            set left [lreplace $left $seed $seed]
+            while {[llength $group] < $size} {
+                set middle [centroid [lmap item $group {lindex $item 1}]]
+                set next 0
+                set near inf
+                foreach item $left index [lsearch -all $left *] {
+                    set d [distance [lindex $item 1] $middle]
+                    if {$d < $near} { set near $d; set next $index }
+                }
+                lappend group [lindex $left $next]
+                set left [lreplace $left $next $next]
+            }
+            set middle [box_middle [lmap item $group {lindex $item 1}]]
+            foreach item $group { set reach [expr {max($reach, [distance [lindex $item 1] $middle])}] }
+            lappend groups $group
+        }
+        if {$reach < $best_reach} { set best $groups; set best_reach $reach }
+    }
+    return $best
+}
+
 # New cells are super low Vt: the term is on the deepest part of the check. Each is created at the
 # place given, and only new cells move when the placement is legalized.
 set new_cells {}
@@ -132,7 +183,7 @@ proc add_cell {function inputs point} {
 }
 
 # A gate over a group of nets with their places: {net point} items.
-proc add_group_cell {functions group} {
+proc add_group_cell {functions group {place centroid}} {
     set pins {A B C}
     set inputs {}
     set points {}
@@ -141,7 +192,7 @@ proc add_group_cell {functions group} {
         lappend inputs $pin $net
         lappend points $point
     }
-    return [add_cell [dict get $functions [llength $group]] $inputs [centroid $points]]
+    return [add_cell [dict get $functions [llength $group]] $inputs [$place $points]]
 }
 
 # Longest wire in microns between two cells of the term.
@@ -207,8 +258,8 @@ for {set slot 0} {$slot < 8} {incr slot} {
         lappend items [list [qn_net $flop] [location $flop]]
     }
     set ones {}
-    foreach group [neighbour_groups $items {3 3 3 3 3 3 3 3 3 2}] {
-        lappend ones [add_group_cell {3 NOR3x1 2 NOR2x1} $group]
+    foreach group [cluster_groups $items {3 3 3 3 3 3 3 3 3 2}] {
+        lappend ones [add_group_cell {3 NOR3x1 2 NOR2x1} $group box_middle]
     }
     set not_ones {}
     foreach group [neighbour_groups $ones {3 3 2 2}] {

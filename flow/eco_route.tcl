@@ -178,6 +178,11 @@ foreach {scene mode role corner} $scenes {
     lappend worst $scene $setup $hold
 }
 close $channel
+# The added taps lengthen the queue head's flop nets, whose slew must stay under the kit's limit.
+set_mode func_slow
+set slew_violations [sta::max_slew_violation_count]
+puts "eco_route: $slew_violations pins over their transition limit at SS"
+require eco-transition [expr {$slew_violations == 0}] "$slew_violations pins over their transition limit at SS"
 foreach {scene setup hold} $worst {
     require eco-$scene-setup [expr {$setup >= 0}] [format "setup WNS %.1f ps in %s" $setup $scene]
     require eco-$scene-hold [expr {$hold >= 0}] [format "hold WNS %.1f ps in %s" $hold $scene]

@@ -43,12 +43,15 @@ The figures before routing come from the edit's own timing, with the flow's SS e
      - Placed: +30.1 ps. Routed: 187 cells added, 429 nets routed and 449 held nets freed by the router's faults in the first round, no router violation. Setup -0.5 ps at ``step_kept[2]`` (slot 2, the OR4x2 took 72.5 ps into 12.7 fF), row register +17.8 ps, histogram rows +38.1 ps. Hold +7.5 ps. Not kept
    * - eco1-G
      - F, with the free index from two NOR2x2 and a NAND2x2 again in place of the OR4x2, and INVx6 in place of INVx4 in the chains
-     - Placed: +34.9 ps (the start layout's own path). Routed: 203 cells added (128 in the reductions, 68 in the ten joins and their chains, 7 hold buffers), 232 flops swapped to SLVT, 445 nets routed, 899 in all with the held nets that the router's faults freed, no router violation. Setup +9.5 ps at ``step_kept[2]``, hold +7.5 ps. Kept
+     - Placed: +34.9 ps (the start layout's own path). Routed: 203 cells added, 445 nets routed, 899 in all with the held nets that the router's faults freed, no router violation. Setup +9.5 ps at ``step_kept[2]``, hold +7.5 ps. Sign-off's slack check on this layout (``signoff run --only frozen,slack``, run eco1-G-pre) read +15.3 ps at SS and +7.2 ps at FF, and ``[frozen]`` passed. The project's transition check then read 92.4 ps at SS on ``_017674_``, the QN net of ``queue_data[0][121]``, at the far end of its new tap (16 um from the flop), against 90 ps. Not kept
+   * - eco1-H
+     - G, with the flops of each first gate grouped around the flop farthest out and the gate at the middle of their box, so that no tap runs far. The stage fails on any pin over its transition limit at SS
+     - Routed: 209 cells added (128 in the reductions, 68 in the ten joins and their chains, 13 hold buffers), 232 flops swapped to SLVT, 451 nets routed, 677 in all with 226 held nets freed, no router violation, no pin over its transition limit. Setup +8.1 ps at ``step_kept[2]``, hold +7.5 ps. Kept
 
 Endpoints behind the check
 --------------------------
 
-Worst setup slack at SS in mode func, from the flow's extraction of r14 (before) and of eco1-G (after), for every endpoint behind ``head_keep`` (``flow/eco_endpoints.tcl``, reports ``check_endpoints_before.txt`` and ``check_endpoints_after.txt``). The drop count's increment is registered in the ingest unit as ``drop_add``.
+Worst setup slack at SS in mode func, from the flow's extraction of r14 (before) and of eco1-H (after), for every endpoint behind ``head_keep`` (``flow/eco_endpoints.tcl``, reports ``check_endpoints_before.txt`` and ``check_endpoints_after.txt``) of run eco1-H. The drop count's increment is registered in the ingest unit as ``drop_add``.
 
 .. list-table::
    :header-rows: 1
@@ -56,41 +59,41 @@ Worst setup slack at SS in mode func, from the flow's extraction of r14 (before)
    * - Endpoints
      - Count
      - Before (r14)
-     - After (eco1-G)
+     - After (eco1-H)
    * - Row register ``u_ingest.row_records``
      - 512
      - +70.2 ps
-     - +23.1 ps
+     - +27.2 ps
    * - Dropped flags ``u_ingest.row_drop``
      - 8
      - +186.3 ps
-     - +141.4 ps
+     - +154.7 ps
    * - Histogram rows ``u_offset_histogram.row_hit``
      - 216
      - +124.6 ps
-     - +34.4 ps
+     - +47.1 ps
    * - Histogram step counts ``u_offset_histogram.step_kept``
      - 4
      - +34.9 ps
-     - +9.5 ps
+     - +8.1 ps
    * - Degree counters ``u_degree_counters``
      - 2,632
      - +212.8 ps
-     - +212.6 ps
+     - +212.8 ps
    * - Drop count increment ``u_ingest.drop_add``
      - 4
      - +376.7 ps
-     - +376.6 ps
+     - +376.8 ps
 
-The worst path of eco1-G starts at an IN_INDEX flop of slot 2 and runs through NOR3, NAND3, NOR2 and NAND2, three INVx6 over 187 um, the NOR2 join and the lookup's OA211 into the histogram adders. The flow's own worst setup path stays the port-to-port path from ``s_axis_tlast`` to ``s_axis_tready`` at +3.9 ps, as in r14, which sign-off times with common-path credit.
+The worst path of eco1-H starts at ``queue_data[0][54]``, an IN_INDEX flop of slot 0 (QN after 74.9 ps in SLVT), and runs through NOR3, NAND2, NOR2 and NAND2 (136.5 ps), four INVx6 over 246 um (101.3 ps), the NAND2 join (16.2 ps) and the lookup's AO21 into the histogram adders. The flow's own worst setup path stays the port-to-port path from ``s_axis_tlast`` to ``s_axis_tready`` at +3.9 ps, as in r14, which sign-off times with common-path credit.
 
 What the stage keeps
 --------------------
 
 - Placement: every start cell keeps its place and orientation. The new cells are legalized with every start cell locked.
 - Clock tree and scan chains: no clock cell and no flop is added. ``make check-clock-wiring`` finds every one of the 3,071 clock nets wired as in r14. The 232 flops swapped to SLVT sit on 56 of them and are listed by the edit (``resized_cells.txt``).
-- Wiring: 100,337 nets are held while the 445 changed nets are routed. Where the router leaves a fault on a changed net, the signal nets within 1 um of it are freed and routed again (454 in eco1-G), never a clock net.
-- Hold: the SLVT flops shift into the next flop of their chain sooner. Seven scan inputs fell under 8 ps of hold at FF in the edit's timing and got an HB1xp67 each (``hold_buffers.txt``).
+- Wiring: 100,337 nets are held while the 445 changed nets are routed. Where the router leaves a fault on a changed net, the signal nets within 1 um of it are freed and routed again (226 in eco1-H), never a clock net.
+- Hold: the SLVT flops shift into the next flop of their chain sooner. In eco1-H, 13 scan inputs fell under 8 ps of hold at FF in the edit's timing and got an HB1xp67 each (``hold_buffers.txt``).
 
 Not checked
 -----------

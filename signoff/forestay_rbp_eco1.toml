@@ -5,7 +5,6 @@ patience = 2
 [files]
 synth = "build/eco/synth.v"
 def = "build/eco/final.def"
-odb = "build/eco/eco.odb"
 gds = "build/eco/forestay_rbp.gds"
 
 # MODES
@@ -119,13 +118,31 @@ reason = "reset assertion through the synchronizer's asynchronous clear; the res
 
 [[rebuilt]]
 committed = "views/forestay_rbp.lef"
-built = "build/flow/views/forestay_rbp.lef"
+built = "build/eco/views/forestay_rbp.lef"
 
 [[rebuilt]]
 committed = "views/forestay_rbp.*.lib"
-built = "build/flow/views/forestay_rbp.*.lib"
+built = "build/eco/views/forestay_rbp.*.lib"
 
-# GOALS
+# FROZEN LAYOUT
+# The ECO starts from the routed layout of release 1.1 as the flow writes it. The sign-off tools
+# read that database through its DEF.
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# GOALS OF THE ECO
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
+# GOALS OF RELEASE 1.1
 # Area and power of the block, which sits four times in the accelerator.
 
 [[goal]]
