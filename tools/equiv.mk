@@ -8,7 +8,7 @@ DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
 KIT_DIR ?= build/kit
 
-.PHONY: equiv equiv-bad equiv-fold-bad
+.PHONY: equiv equiv-bad equiv-fold-bad equiv-must-differ
 
 # DESIGN
 EQUIV_DIR ?= build/eq
@@ -85,6 +85,20 @@ equiv-bad: $(EQUIV_INPUTS)
 	if ! grep -q "differ.*[ (]$(EQUIV_BAD_PORT)[ ,]" $(EQUIV_DIR)/out/bad.log; then \
 		echo "equiv-bad: rejected, but $(EQUIV_BAD_PORT) is not among the points that differ" >&2; exit 1; fi; \
 	echo "equiv-bad: the edited netlist was rejected at $(EQUIV_BAD_PORT), as it must be"
+
+# A proof that must fail, of a netlist that differs from the RTL on purpose. It passes only where the
+# proof names points that differ, and prints them.
+EQUIV_DIFFER_LINE := points that differ
+
+equiv-must-differ: $(EQUIV_INPUTS)
+	@test -s $(EQUIV_NETLIST) || { echo "equiv-must-differ: no netlist $(EQUIV_NETLIST)" >&2; exit 1; }
+	@name=$(basename $(notdir $(EQUIV_NETLIST))); \
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $$name > $(EQUIV_DIR)/must_differ.log 2>&1; status=$$?; \
+	tail -n 2 $(EQUIV_DIR)/must_differ.log; \
+	if [ $$status -eq 0 ]; then echo "equiv-must-differ: $(EQUIV_NETLIST) was proved equal to the RTL" >&2; exit 1; fi; \
+	grep -h "$(EQUIV_DIFFER_LINE)" $(EQUIV_DIR)/out/$$name.log || \
+		{ echo "equiv-must-differ: the proof ended (exit $$status) without naming a point that differs" >&2; exit 1; }; \
+	echo "equiv-must-differ: $(EQUIV_NETLIST) differs from the RTL, as it must"
 
 # A clock gate copy whose enable comes from another net must not be folded into its original.
 EQUIV_FOLD_BAD_EDIT := tests/cases/equiv/rewire_gate_copy.py
