@@ -3,6 +3,8 @@ Integration notes
 
 The accelerator carries four Forestay-RBP blocks, one for each sparse-convolution cluster. Each is one hard macro with its pins, supply straps and timing views, and the top places, connects, times and tests it without rerunning our flow. The ports and registers are specified in the Forestay-RBP interface, and the internal structure in the Forestay-RBP plan.
 
+These notes describe release 1.2, which is layout r14 of release 1.1 after a functional ECO (run eco1-H). The ECO moved no pin, strap, macro or start cell and left every clock wire as it was, so the outline, pin, supply, clock and scan figures given for r14 below hold for release 1.2 as well. Figures that the ECO changes are given for the ECO'd layout and name its sign-off run.
+
 Outline
 -------
 
@@ -179,7 +181,7 @@ Both resets are active low, independent, and may be applied alone or together in
      - as above
      - as above
 
-After either reset the register file sends the configuration to the core, and ``s_axis_tready`` stays low until the core holds it, so the west side needs no extra wait. The top should drive ``core_rst_n`` glitch-free, from a register. Its paths inside the block are bounded to one core_clk period by ``set_max_delay -ignore_clock_latency``, with the port taken at the core_clk edge. On layout r14, timed with the flow's timer, the functional SDC at SS and sign-off's SS parasitics of so9, the worst of these paths ends at ``u_config_crossing.u_request_sync.sync_stage[0]`` with 108.8 ps of slack, and the path to ``s_axis_tready``, after its 300 ps output budget, has 166.6 ps. The timing model does not carry this bound, so the top must time its own reset path to the pin against it, with the netlist and parasitics.
+After either reset the register file sends the configuration to the core, and ``s_axis_tready`` stays low until the core holds it, so the west side needs no extra wait. The top should drive ``core_rst_n`` glitch-free, from a register. Its paths inside the block are bounded to one core_clk period by ``set_max_delay -ignore_clock_latency``, with the port taken at the core_clk edge. ``make reset-bound`` times these paths one way on any layout and writes how into its report: the routed and filled database, the functional SDC at SS with the slow derates and the clock tree as built, and the flow's own extraction of that layout from the views stage, with no estimate for a net that the extraction left out. On the ECO'd layout of release 1.2 (``make eco-reset-bound``, run eco1-H) the worst of these paths ends at ``u_config_crossing.u_request_sync.sync_stage[0]`` with 105.3 ps of slack, and the path to ``s_axis_tready``, after its 300 ps output budget, has 165.2 ps. The same target on r14 gives the same two figures, since the ECO touches no path from ``core_rst_n``. The 108.8 and 166.6 ps given for r14 in release 1.1 came from sign-off's parasitics, which read about a tenth less capacitance on these nets. The timing model does not carry this bound, so the top must time its own reset path to the pin against it, with the netlist and parasitics.
 
 Crossings
 ---------
@@ -261,7 +263,7 @@ Each timing model is written in a session with only its own corner loaded, from 
 - Delay arcs and checks carry the corner's cell derates (early and late: SS 0.95 and 1.12, TT 0.95 and 1.05, FF 0.91 and 1.05). The top must not derate the model instance again.
 - Setup and hold arcs are tables over 0 to 90 ps of clock and data transition, and the input pins carry a max_transition of 82.8 to 90 ps (r14). Clock-to-output arcs are tables over 0 to 90 ps of clock transition and 0.11 to 184.32 fF of load, each ending at its pin's max_capacitance. Output pins carry a max_capacitance of 92.16 fF, except 39 at 184.32 fF (r14).
 - The models cover functional mode only. With ``scan_en`` and ``test_mode`` at 0 the scan ports have no arcs. Shift mode is timed at the top with the netlist, the parasitics and the shift SDC.
-- The 740.7 ps bound on ``core_rst_n`` is a ``set_max_delay -ignore_clock_latency``, which the model does not hold. Flat, that bound has 108.8 ps of slack at SS on r14, with sign-off's parasitics of so9. See Resets.
+- The 740.7 ps bound on ``core_rst_n`` is a ``set_max_delay -ignore_clock_latency``, which the model does not hold. Flat, that bound has 105.3 ps of slack at SS on the ECO'd layout (``make eco-reset-bound``). See Resets.
 
 .. list-table:: Clock pin loads (r14)
    :header-rows: 1

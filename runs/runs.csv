@@ -55,4 +55,4 @@ eco1-D,uncommitted,eco_edit,16,69837,,,,,,,46847,eco1_layout.rst,,,34.9,-28.2
 eco1-E,uncommitted,eco_route,16,69837,97869,-23.8,-0.1,3.9,,0,46847,eco1_layout.rst,188,874,34.9,-23.8
 eco1-F,uncommitted,eco_route,16,69837,97868,-0.5,-0.001,7.5,,0,46847,eco1_layout.rst,187,878,34.9,-0.5
 eco1-G,020a249,eco_route,16,69837,97884,3.9,0.0,7.5,,0,46847,eco1_layout.rst,203,899,34.9,9.5
-eco1-H,uncommitted,eco_route,16,69837,97890,3.9,0.0,7.5,,0,46847,eco1_layout.rst,209,677,34.9,8.1
+eco1-H,8ee766d,eco_route,16,69837,97890,3.9,0.0,7.5,,0,46847,eco1_layout.rst,209,677,34.9,8.1
