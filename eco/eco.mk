@@ -69,8 +69,10 @@ ECO_EQUIV = $(MAKE) --no-print-directory equiv DESIGN_JSON=$(ECO_DESIGN_JSON) EQ
 
 .PHONY: eco-checks eco-views-checks eco-equiv eco-equiv-release-1.1 eco-reset-bound
 
+# The macro spacing stand-in reads the marker list of the ECO's own sign-off run.
 eco-checks:
-	@$(MAKE) --no-print-directory checks FLOW_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES="$(ECO_RTL)"
+	@$(MAKE) --no-print-directory checks FLOW_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES="$(ECO_RTL)" \
+		SIGNOFF_DRC=build/signoff/$(DESIGN)_eco1/drc/violations.txt
 
 eco-views-checks:
 	@$(MAKE) --no-print-directory views-checks FLOW_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR)
