@@ -256,4 +256,12 @@ Results
 - V2: ``.ci/run`` links ``build`` to ``/var/cache/forestay_rbp/ci-build``. A run from an empty folder showed that the RTL checks of ``make ci`` came before the automotive set-up that they read, and failed; they now follow it. ``.ci/run`` with an empty HOME from a fresh clone of commit 79fb4f7 and an empty CI folder rebuilt the set-up, synthesis and every layout stage and passed 7 of 7 steps in 30 min 22 s, at a peak of 11.1 GB. Later landings reuse the stages whose inputs did not change.
 - V3: in r12 the three pins end on the die edge in the DEF and the abstract, and the DEF places ``core_clk`` from 172.068 to 172.260 um on a die 172.260 um high and the two west pins from 0 to 0.192 um. ``make check-lef-pins`` passes in so7 and notes no pin past the die.
 
+- E1: ``test=reserved`` begins with the one-beat tile of E1. It fails on the release 1.1 RTL with W = 1 and LAST_PLAN 0x00040041 (run eco_bench_rtl11) and passes on the patched RTL (eco_bench). The endpoint table of ``runs/eco1_layout.rst`` gives every endpoint behind ``head_keep`` at SS before and after the ECO: the worst is ``step_kept[2]`` at +8.1 ps in the flow's terms (eco1-H) and the sign-off run so10 reads +15.8 ps of setup at SS over the whole block.
+- E2: the null records of ``test=reserved`` carry the reserved index in slots 0, 2, 5 and 7 and leave DROP_COUNT unchanged on both RTLs. The mutant draws of the patched bench are in ``runs/eco1_bench.rst``.
+- E3: the route holds 100,337 nets while it routes the changed ones and frees only signal nets near a fault. ``make check-clock-wiring`` finds all 3,071 clock nets of eco1-H wired as in r14, and its bad case fails on a clock wire shifted by 0.144 um. In so10 the clock slew at the registers (28.5 ps at TT), the mean clock arrivals and hold at FF (+7.2 ps) are those of so9.
+- E4: ``make eco-route`` reads ``build/flow/views/forestay_rbp.SS.spef`` of the views stage and is a step of ``make ci``. CI took 58 min 40 s from an empty folder and 40 min 7 s from one holding r14's stages, with the ECO's edit and route 21 min of the latter, both while so10 shared the machine (README).
+- E5: ``signoff/forestay_rbp_eco1.toml`` carries the three goals of release 1.1 unchanged, and ``signoff/pending`` lists them with the ECO's figures. so10 reads them open at 97,890 cells, 17,502.7 um2 and 65.02 mW.
+- V4: the README names each release by its commit (1.0: 1d7bb06, 1.1: 8b4a5ed, 1.2: f5da438) and gives the commands that rebuild it. The release notes of 1.1 no longer name a tag.
+- V5: ``make reset-bound`` reads 105.3 ps at ``u_config_crossing.u_request_sync.sync_stage[0]`` and 165.2 ps to ``s_axis_tready`` on r14, and the same on the ECO'd layout (``make eco-reset-bound``, eco1-H). Its bad case, a late arrival on ``core_rst_n``, fails. The integration notes give these figures.
+
 Not covered by either review: the clock tree and its trunk layers, the power grid in detail, scan stitching and the crossing structure after layout. These are covered by the first full layout and its sign-off run.

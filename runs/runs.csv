@@ -56,3 +56,4 @@ eco1-E,uncommitted,eco_route,16,69837,97869,-23.8,-0.1,3.9,,0,46847,eco1_layout.
 eco1-F,uncommitted,eco_route,16,69837,97868,-0.5,-0.001,7.5,,0,46847,eco1_layout.rst,187,878,34.9,-0.5
 eco1-G,020a249,eco_route,16,69837,97884,3.9,0.0,7.5,,0,46847,eco1_layout.rst,203,899,34.9,9.5
 eco1-H,8ee766d,eco_route,16,69837,97890,3.9,0.0,7.5,,0,46847,eco1_layout.rst,209,677,34.9,8.1
+so10,f5da438,signoff,16,69813,97890,15.8,0.0,7.2,,0,46847,so10_signoff.rst,209,628,,

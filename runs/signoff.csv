@@ -15,3 +15,19 @@ forestay_rbp,standard_cell_power_mw,64.7717
 forestay_rbp,synth_cells,69749
 forestay_rbp,timed_endpoints,117961
 forestay_rbp,wire_length_um,762858
+forestay_rbp_eco1,bench_cycles_per_tile,256
+forestay_rbp_eco1,bench_latency_cycles,24
+forestay_rbp_eco1,cell_area_um2,17502.7
+forestay_rbp_eco1,core_area_um2,46847.2
+forestay_rbp_eco1,die_area_um2,47514.8
+forestay_rbp_eco1,excepted_endpoints,1534
+forestay_rbp_eco1,exceptions,10
+forestay_rbp_eco1,hold_slack_ns,0.007205
+forestay_rbp_eco1,max_delays_ns,0.7407
+forestay_rbp_eco1,period_ns,0.7407
+forestay_rbp_eco1,power_mw,277.57
+forestay_rbp_eco1,setup_slack_ns,0.015825
+forestay_rbp_eco1,standard_cell_power_mw,65.0221
+forestay_rbp_eco1,synth_cells,69813
+forestay_rbp_eco1,timed_endpoints,117961
+forestay_rbp_eco1,wire_length_um,766314

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import fnmatch
 import hashlib
 import json
@@ -150,8 +151,12 @@ class Signoff:
     def items(self, check_name, pattern):
         return [item for item in self.check(check_name)["items"] if fnmatch.fnmatchcase(item.get("name", ""), pattern)]
 
-    def layout_digest(self):
+    def layout_digest(self, layout=None):
         found = [digest for path, digest in self.data["inputs"].items() if path.endswith("final.def")]
+        # An ECO's run also reads the start layout: the one described is the layout named on the command line.
+        if len(found) > 1 and layout is not None:
+            found = [digest for path, digest in self.data["inputs"].items()
+                     if os.path.normpath(path) == os.path.normpath(str(layout))]
         if len(found) != 1:
             raise InputError(f"{self.path}: expected one final.def among the inputs, found {len(found)}")
         return found[0]
@@ -737,7 +742,7 @@ def main():
     errors = []
     try:
         signoff = Signoff(arguments.signoff, arguments.report or Path(arguments.signoff) / "report.json")
-        signed = signoff.layout_digest()[:DIGEST_LENGTH]
+        signed = signoff.layout_digest(arguments.def_path)[:DIGEST_LENGTH]
         layouts = Layouts(signed, arguments.other_layouts)
         if not Path(arguments.def_path).is_file():
             errors.append(f"missing {arguments.def_path}")

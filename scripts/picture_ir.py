@@ -30,7 +30,7 @@ def fail(message):
 
 
 # SIGN-OFF REPORT
-def read_report(folder):
+def read_report(folder, layout=None):
     path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
         fail(f"missing {path}")
@@ -58,6 +58,10 @@ def read_report(folder):
         items[name.split("/", 1)[1]] = (percent, limit, millivolts)
 
     layouts = [digest for input_path, digest in report.get("inputs", {}).items() if input_path.endswith("final.def")]
+    # An ECO's run also reads the start layout: the one drawn is the layout named on the command line.
+    if len(layouts) > 1 and layout is not None:
+        layouts = [digest for input_path, digest in report.get("inputs", {}).items()
+                   if os.path.normpath(input_path) == os.path.normpath(layout)]
     if len(layouts) != 1:
         fail(f"{path}: expected one final.def among the inputs, found {len(layouts)}")
     return path, figures, items, layouts[0]
@@ -261,7 +265,7 @@ def main():
     if not options.platform:
         fail("no --platform and no PLATFORM_DIR")
 
-    report_path, figures, items, layout_digest = read_report(options.signoff)
+    report_path, figures, items, layout_digest = read_report(options.signoff, options.def_file)
     implied = figures["ir_drop_mv"] / figures["ir_drop_pct"] / 10
     if abs(implied - options.supply) > 0.005 * options.supply:
         fail(f"{report_path}: ir_drop_mv and ir_drop_pct give a supply of {implied:.4f} V, not {options.supply} V")
