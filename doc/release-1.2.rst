@@ -179,4 +179,5 @@ Commits
 - 8b4a5ed: release 1.1.
 - 8ee766d: the ECO stage of run eco1-H, its patches, sign-off configuration and views.
 - f5da438: the proof against the release 1.1 RTL through a target that must fail; the commit that so10 was run on.
-- The commits after f5da438 hold documents and run records only.
+- 2f33f15: ``make eco-checks`` reads the marker list of the ECO's own sign-off run for the macro spacing stand-in.
+- 86fed42 and later: the record of so10, the hand-over reports and these notes, with report scripts that pick the ECO'd DEF where a run reads two final DEFs. The layout and its scripts are those of f5da438.

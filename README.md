@@ -67,7 +67,7 @@ make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
 | Release | Commit | Layout | Sign-off run | Notes |
 |---|---|---|---|---|
-| 1.2 | f5da438 (later commits hold documents and run records only) | r14 with ECO eco1-H | so10 | `doc/release-1.2.rst` |
+| 1.2 | f5da438 (later commits change documents, the ECO's check target and the hand-over report scripts, not the layout) | r14 with ECO eco1-H | so10 | `doc/release-1.2.rst` |
 | 1.1 | 8b4a5ed | r14 | so9 | `doc/release-1.1.rst` |
 | 1.0 | 1d7bb06 | r10 | so5, so6 | `doc/release-1.0.rst` |
 
