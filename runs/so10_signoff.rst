@@ -89,7 +89,7 @@ Project checks
    * - ``make eco-reset-bound``
      - 105.3 ps at ``u_config_crossing.u_request_sync.sync_stage[0]``, 165.1 ps to ``s_axis_tready``
 
-The hand-over reports in ``doc/reports`` were written from so10 in the same clone by ``make eco-handover-reports RUN=so10``, with the report scripts as committed after f5da438, which pick the ECO'd DEF where a run reads two final DEFs. ``--record`` wrote the rows of so10 in ``runs/signoff.csv``.
+The hand-over reports in ``doc/reports`` were written from so10 in the same clone by ``make eco-handover-reports RUN=so10``, with the report scripts as committed after f5da438, which pick the ECO'd DEF where a run reads two final DEFs. ``--record`` wrote the rows of so10 in ``runs/signoff.csv``. With those scripts, ``make handover-reports-bad`` on so10 fails on the missing figure and writes no report, and ``make picture-ir-bad`` fails on its cut row, as they must.
 
 Not run or not checked
 ----------------------
