@@ -169,7 +169,7 @@ Weaknesses found along the way are listed in the run records: the mutant draws a
 Views and integration
 ---------------------
 
-The abstract and the three timing models of the ECO'd layout are in ``views/``, and those of r14 in ``views/release-1.1``. Pins, outline, supply straps, clock tree and scan chains are those of release 1.1, so the top's floorplan and clock balance stand. The timing models differ from those of release 1.1 only where the ECO changed a path. The integration notes and the hand-over reports in ``doc/reports`` describe the ECO'd layout.
+The abstract and the three timing models of the ECO'd layout are in ``views/release-1.2`` (and, until the next release's views replace them, in ``views/``), and those of r14 in ``views/release-1.1``. Pins, outline, supply straps, clock tree and scan chains are those of release 1.1, so the top's floorplan and clock balance stand. The timing models differ from those of release 1.1 only where the ECO changed a path. The integration notes and the hand-over reports in ``doc/reports`` describe the ECO'd layout.
 
 Commits
 -------
@@ -181,3 +181,9 @@ Commits
 - f5da438: the proof against the release 1.1 RTL through a target that must fail; the commit that so10 was run on.
 - 2f33f15: ``make eco-checks`` reads the marker list of the ECO's own sign-off run for the macro spacing stand-in.
 - 86fed42 and later: the record of so10, the hand-over reports and these notes, with report scripts that pick the ECO'd DEF where a run reads two final DEFs. The layout and its scripts are those of f5da438.
+- 2d65d3c: **release 1.2**. Its ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder runs every step: 1 h 49 min, final DEFs 35d1f22895a7 (r14) and e68891a54706 (eco1-H), SIGNOFF OPEN with 28 passed, open only on the ``tool:`` item and the three carried goals, and the own checks, view checks, both equivalence runs, clock wiring and reset bound passed (design review, V6). f5da438 does not stand for the release, since its ``make signoff`` exited 2 on the macro spacing stand-in.
+
+Picture
+-------
+
+``doc/layout_eco.png`` is drawn from run eco1-H's DEFs (209 added cells, 232 flops swapped), by ``make picture-eco ECO_PNG=doc/layout_eco.png`` on the start DEF 35d1f22895a7 and the ECO'd DEF e68891a54706. The picture committed with so10's record had been drawn from run eco1-G (203 added cells), while its caption named eco1-H.

@@ -67,11 +67,11 @@ make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
 | Release | Commit | Layout | Sign-off run | Notes |
 |---|---|---|---|---|
-| 1.2 | f5da438 (later commits change documents, the ECO's check target and the hand-over report scripts, not the layout) | r14 with ECO eco1-H | so10 | `doc/release-1.2.rst` |
+| 1.2 | 2d65d3c (the layout of f5da438, with the macro spacing stand-in reading the ECO's own run) | r14 with ECO eco1-H | so10; `make signoff` of 2d65d3c from a clean checkout (design review, V6) | `doc/release-1.2.rst` |
 | 1.1 | 8b4a5ed | r14 | so9 | `doc/release-1.1.rst` |
 | 1.0 | 1d7bb06 | r10 | so5, so6 | `doc/release-1.0.rst` |
 
-At the commit of release 1.1 or 1.0, `make signoff` runs that release's configuration. In the current tree, `make signoff` runs the ECO's configuration and `make signoff-1.1` runs release 1.1's (`signoff/forestay_rbp.toml`) on r14 as `make` builds it, whose whole run so9 stands for release 1.1.
+At the commit of release 1.1 or 1.0, `make signoff` runs that release's configuration. Release 1.2 is named by 2d65d3c and not by f5da438: `make signoff` of f5da438 exited 2 in so10, since its macro spacing stand-in read release 1.1's marker list. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout of 2d65d3c with an empty build folder ran every step in 1 h 49 min (design review, V6): final DEFs 35d1f22895a7 (r14) and e68891a54706 (eco1-H), SIGNOFF OPEN with 28 passed, open only on the `tool:` item and the three carried goals, and every own check passed. Its lock check compares the limits, testbench and model of that time; the testbench and model of release 1.2 are now the locked ones. The views of release 1.2 are in `views/release-1.2`, and its picture, drawn from run eco1-H, is `doc/layout_eco.png`. In the current tree, `make signoff` runs the ECO's configuration and `make signoff-1.1` runs release 1.1's (`signoff/forestay_rbp.toml`) on r14 as `make` builds it, whose whole run so9 stands for release 1.1.
 
 ## Since release 1.1
 
