@@ -5,6 +5,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_DIR := build/kit
 FLOW_DIR := build/flow
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_1450 := signoff/$(DESIGN)_1450.toml
+# The core_clk period in ps at which synthesis and layout close the block: the 1450 MHz grade.
+# flow/settings.tcl sets the same figure for the layout stages.
+FLOW_PERIOD := 689.6
+# Project checks that read constraints/func.sdc outside the layout stages time this grade.
+export CORE_CLK_PERIOD := $(FLOW_PERIOD)
 DESIGN_JSON ?= design.json
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -18,18 +24,20 @@ SDC := constraints/func.sdc constraints/shift.sdc
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # Every stage target runs its step only when the contents of its inputs changed.
-.PHONY: ci ci-function ci-function-eco signoff signoff-1.1 all kit synth floorplan pdn taps scan_swap global_place scan_stitch place \
+.PHONY: ci ci-function ci-function-1450 signoff all kit synth floorplan pdn taps scan_swap global_place scan_stitch place \
 	cts global_route detail_route fill gds views route final early \
 	floorplan-check floorplan-check-bad picture clean-flow versions
 
-all: final eco
+all: final
 
-# Landing checks of the flow: through detailed routing, then the early sign-off and the floorplan check.
 # LANDING CHECKS
+# The sign-off command's lock and design checks of both grades, with the bench, mutants and coverage
+# on the 1450 MHz grade; the flow at full size through detailed routing and fill, equivalence of its
+# netlist with the RTL, the early sign-off of both grades on the placed DEF and the floorplan check.
 # Every step runs even after a failure, and the last line counts them.
 CI_OUT := build/signoff/ci
-CI_STEPS := ci-function fill equiv equiv-bad early floorplan-check floorplan-check-bad \
-	ci-function-eco eco-layout eco-equiv
+CI_STEPS := ci-function ci-function-1450 unit-tests fill equiv equiv-bad early early-1450 \
+	floorplan-check floorplan-check-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -44,35 +52,25 @@ ci:
 
 # The sign-off command reads the corners' Liberty from the automotive set-up, so that comes first.
 ci-function: kit
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out $(CI_OUT)
 
-# Release 1.2 ships the ECO, so the mutants and coverage run on its patched copies.
-ci-function-eco: kit eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)_eco
+ci-function-1450: kit
+	signoff run $(SIGNOFF_CONFIG_1450) --only lock,design,bench,mutants,coverage --out $(CI_OUT)_1450
 
 # SIGN-OFF
-# Release 1.2 is the ECO'd layout: the whole run of its configuration, then the project's own
-# checks on the same layout. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# One layout, closed at 689.6 ps: the whole run of each grade's configuration, one after the other,
+# then the project's own checks, the view checks, equivalence and the reset bound at both periods.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 # Every step runs even after a failure, and the target fails at the end if any of them failed.
 SIGNOFF_FLAGS ?=
-signoff: final eco
+signoff: final
 	@status=0; \
-	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco1 || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-views-checks || status=1; \
-	$(MAKE) --no-print-directory eco-equiv || status=1; \
-	$(MAKE) --no-print-directory eco-equiv-release-1.1 || status=1; \
-	$(MAKE) --no-print-directory check-clock-wiring || status=1; \
-	$(MAKE) --no-print-directory eco-reset-bound || status=1; \
-	exit $$status
-
-# Release 1.1, layout r14 as the flow builds it.
-signoff-1.1: final
-	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_1450) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_1450 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory views-checks || status=1; \
 	$(MAKE) --no-print-directory equiv || status=1; \
+	$(MAKE) --no-print-directory reset-bound || status=1; \
 	exit $$status
 
 versions:
@@ -85,7 +83,6 @@ kit:
 
 # SYNTHESIS
 # synthesis DESIGN FILE, ITS RTL FILES, OUTPUT FOLDER
-# The ECO synthesizes its patched copy with the same call.
 define synthesis
 	@test -n "$(2)" || { echo "synth: $(1) lists no files" >&2; exit 1; }
 	@$(STAGE) synth $(3)/synth.v $(3)/synth.log \
@@ -95,7 +92,7 @@ define synthesis
 		MACRO_LIBS="$(KIT_DIR)/lib/macros/fakeram_256x128.lib $(KIT_DIR)/lib/macros/fakeregfile_64x64.lib" \
 		SDC=constraints/func.sdc SDC_DIR=/opt/signoff \
 		DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*" \
-		SIGNOFF_MODE=func SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS \
+		SIGNOFF_MODE=func SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS CORE_CLK_PERIOD=$(FLOW_PERIOD) \
 		$(SYNTHESIZE)
 endef
 
@@ -167,6 +164,9 @@ final: gds views
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff/$(DESIGN).early
 
+early-1450: place
+	signoff run $(SIGNOFF_CONFIG_1450) --early $(FLOW_DIR)/place.def --out build/signoff/$(DESIGN)_1450.early
+
 # A failing check passes only while signoff/pending lists the key floorplan-check.
 floorplan-check: place
 	@CHECK_DEF=$(FLOW_DIR)/place.def CHECK_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt \
@@ -201,5 +201,4 @@ clean-flow:
 -include checks/views.mk
 -include scripts/handover.mk
 -include scripts/size_estimate.mk
--include checks/eco_checks.mk
--include eco/eco.mk
+-include tests/units/units.mk

@@ -13,6 +13,7 @@
     "rtl/rbp_output_crossbar.v",
     "rtl/rbp_output_formatter.v",
     "rtl/rbp_readout.v",
+    "rtl/rbp_ready_gate.v",
     "rtl/rbp_regfile_64x64.v",
     "rtl/rbp_register_file.v",
     "rtl/rbp_reset_sync.v",
@@ -71,7 +72,9 @@
       "+test=config",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=reserved",
+      "+test=reserved +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -198,13 +198,16 @@ reset_bound_env = RESET_BOUND_ODB=$(RESET_BOUND_ODB) RESET_BOUND_SPEF=$(RESET_BO
 
 .PHONY: reset-bound reset-bound-bad
 
+# The bound is one core_clk period of each grade: 689.6 ps and 740.7 ps.
+RESET_BOUND_PERIODS := 689.6 740.7
+
 reset-bound:
-	@rm -f $(CHECK_REPORTS)/reset_bound.txt
-	@status=0; \
-	$(reset_bound_env) RESET_BOUND_REPORT=$(CHECK_REPORTS)/reset_bound.txt \
-		$(CHECK_RUN) $(CHECK_REPORTS)/reset_bound.log $(RESET_BOUND_TIMER) checks/reset_bound.tcl || status=1; \
-	grep "^reset bound:" $(CHECK_REPORTS)/reset_bound.log || { echo "reset-bound: no figure line" >&2; status=1; }; \
-	exit $$status
+	@status=0; for period in $(RESET_BOUND_PERIODS); do \
+		rm -f $(CHECK_REPORTS)/reset_bound_$$period.txt; \
+		$(reset_bound_env) CHECK_CORE_CLK_PERIOD=$$period RESET_BOUND_REPORT=$(CHECK_REPORTS)/reset_bound_$$period.txt \
+			$(CHECK_RUN) $(CHECK_REPORTS)/reset_bound_$$period.log $(RESET_BOUND_TIMER) checks/reset_bound.tcl || status=1; \
+		grep "^reset bound" $(CHECK_REPORTS)/reset_bound_$$period.log || { echo "reset-bound: no figure line at $$period ps" >&2; status=1; }; \
+	done; exit $$status
 
 reset-bound-bad:
 	@mkdir -p $(CHECKS_DIR)/bad

@@ -137,7 +137,7 @@ set tready_slack [lindex $tready 0]
 # A slack just under zero is printed as -0.0, which must fail too.
 check reset_worst_slack_ps $worst_slack 0.0 [expr {$worst_slack >= 0.0 && ![string match -* $worst_slack]}]
 check reset_tready_slack_ps $tready_slack 0.0 [expr {$tready_slack >= 0.0 && ![string match -* $tready_slack]}]
-set figure "reset bound: worst slack $worst_slack ps at $worst_pin; s_axis_tready $tready_slack ps"
+set figure "reset bound at $::env(CORE_CLK_PERIOD) ps: worst slack $worst_slack ps at $worst_pin; s_axis_tready $tready_slack ps"
 puts $figure
 
 # REPORT
@@ -151,7 +151,7 @@ puts $channel "Layout $odb_file (sha256 [digest $odb_file]), timed at SS with th
 puts $channel "Constraints constraints/func.sdc in mode func with the slow derates, clock tree propagated as built,\
     extra constraints: $extra_sdc."
 puts $channel "Parasitics $spef_file (sha256 [digest $spef_file]), read as extracted, with no estimate for unannotated nets."
-puts $channel "Bound: $bound_line, the port taken at the core_clk edge. Its removal checks are false paths in the SDC."
+puts $channel "Bound: $bound_line, with core_clk at $::env(CORE_CLK_PERIOD) ps, the port taken at the core_clk edge. Its removal checks are false paths in the SDC."
 puts $channel "Every endpoint timed from core_rst_n is listed with its worst path. Slacks are in ps."
 puts $channel ""
 puts $channel "$summary $partial_summary [dict size $bare_drivers] of them on a reported path."

@@ -26,7 +26,7 @@ VIEW_INPUTS = flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/
 	$(FLOW_DIR)/fill.odb $(FLOW_DIR)/final.def $(wildcard $(FLOW_DIR)/reports/scan_chains.txt)
 
 .PHONY: views views-copy views-checks views-checks-bad check-model-timing check-model-timing-bad \
-	check-lef-pins check-lef-pins-bad
+	check-lef-pins check-lef-pins-bad check-drop-in check-drop-in-bad
 
 # HAND-OFF VIEWS
 # A timing model and SPEF for each corner, then the abstract, netlist, mode SDCs and scan chains,
@@ -43,7 +43,7 @@ views:
 	@echo "views: in $(VIEWS_DIR)"
 
 # The abstract and the timing models are kept in the repository for the top, those of the current
-# release in views/ and those of release 1.1 in views/release-1.1.
+# release in views/ and those of releases 1.1 and 1.2 in views/release-1.1 and views/release-1.2.
 VIEWS_COPY_DIR ?= views
 
 views-copy:
@@ -57,9 +57,9 @@ views-copy:
 	@echo "views-copy: $(VIEWS_COPY_DIR) holds the abstract and the timing models of $(VIEWS_DIR)"
 
 # CHECKS OF THE VIEWS
-views-checks: check-model-timing check-lef-pins
+views-checks: check-model-timing check-lef-pins check-drop-in
 
-views-checks-bad: check-model-timing-bad check-lef-pins-bad
+views-checks-bad: check-model-timing-bad check-lef-pins-bad check-drop-in-bad
 
 # TIMING MODEL AGAINST THE FLAT BLOCK
 # The flat side is timed once for each layout and corner; make -j3 times the corners side by side.
@@ -102,3 +102,20 @@ check-lef-pins-bad:
 	@sed -f $(CASES)/lef_moved_pin.sed $(VIEWS_DIR)/$(DESIGN).lef > $(CHECKS_DIR)/bad/lef_moved_pin.lef
 	@$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/lef_pins.log lef_pin_shape_mismatches \
 		$(PYTHON) checks/lef_pins.py --lef $(CHECKS_DIR)/bad/lef_moved_pin.lef --def $(VIEWS_DIR)/$(DESIGN).def
+
+# DROP-IN AGAINST RELEASE 1.2
+# The top places the new block where release 1.2 stood, so the abstract keeps its size, pins,
+# pin order, shapes, layers and supply pins.
+DROP_IN_REFERENCE ?= views/release-1.2/$(DESIGN).lef
+
+check-drop-in:
+	@$(CHECK_RUN) $(CHECK_REPORTS)/drop_in.log \
+		$(PYTHON) checks/drop_in.py --lef $(VIEWS_DIR)/$(DESIGN).lef --reference $(DROP_IN_REFERENCE)
+
+# The reference with one pin moved must fail.
+check-drop-in-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@test -f $(DROP_IN_REFERENCE) || { echo "missing $(DROP_IN_REFERENCE)" >&2; exit 1; }
+	@sed -f $(CASES)/lef_moved_pin.sed $(DROP_IN_REFERENCE) > $(CHECKS_DIR)/bad/drop_in_moved_pin.lef
+	@$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/drop_in.log drop_in_signal_pin_shapes \
+		$(PYTHON) checks/drop_in.py --lef $(CHECKS_DIR)/bad/drop_in_moved_pin.lef --reference $(DROP_IN_REFERENCE)

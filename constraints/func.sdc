@@ -1,7 +1,16 @@
 set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
 
 # CORE CLOCK
-create_clock -name core_clk -period 740.7 [get_ports core_clk]
+# The grade sets the period in ps: 740.7 for 1.35 GHz, 689.6 for 1450 MHz. Each sign-off configuration
+# gives it as a variable of mode func, and the flow closes the layout at 689.6.
+if {![info exists ::env(CORE_CLK_PERIOD)]} {
+    error "constraints/func.sdc: CORE_CLK_PERIOD (the core_clk period in ps of the grade) is not set"
+}
+set core_period $::env(CORE_CLK_PERIOD)
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "constraints/func.sdc: CORE_CLK_PERIOD is '$core_period', not a period in ps"
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -95,15 +104,15 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_out[*]}]
 # CORE RESET
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # core_rst_n is asserted asynchronously into the reset synchronizer and also forces s_axis_tready low.
-# Its paths are bounded to one core_clk period instead of a budget, and its hold (removal) checks are dropped because assertion has no clock relation.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports core_rst_n]
+# Its paths are bounded to one core_clk period of the grade instead of a budget, and its hold (removal) checks are dropped because assertion has no clock relation.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # CLOCK CROSSINGS
-# Configuration crosses from hclk as held data qualified by a synchronized toggle, so only its delay is bounded, to one core_clk period.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# Configuration crosses from hclk as held data qualified by a synchronized toggle, so only its delay is bounded, to one core_clk period of the grade.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # Status snapshots and acknowledges cross to hclk through synchronizers, so only their delay is bounded, to one core_clk period.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.

@@ -8,12 +8,11 @@ set_dont_use $dont_use
 # READY GATE
 # s_axis_tlast reaches s_axis_tready through u_ready_gate alone, and the port budgets leave that
 # path about 60 ps at SS. Left free, the placer pulled the gate 150 um east towards the registers
-# on its other two inputs (run r05 reads why), so it is fixed beside the two pins here, in the
-# fastest flavour of its cell.
+# on its other two inputs (run r05 reads why), so it is fixed beside the two pins here.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set gate [$block findInst u_ready_gate]
-$gate swapMaster [[ord::get_db] findMaster OAI21x1_ASAP7_75t_SL]
+set gate [$block findInst u_ready_gate.u_cell]
+if {$gate eq "NULL"} { puts "global_place: no instance u_ready_gate.u_cell"; exit 1 }
 set pin_box [[lindex [[$block findBTerm s_axis_tready] getBPins] 0] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set gate_width [[$gate getMaster] getWidth]

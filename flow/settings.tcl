@@ -7,6 +7,13 @@ file mkdir $work/reports
 
 set_thread_count $::env(THREADS)
 
+# CLOCK
+# The layout is closed at the core_clk period of the 1450 MHz grade, in ps; constraints/func.sdc
+# reads it. The 1.35 GHz grade is signed off on the same layout at 740.7 ps, and a project check
+# that times both grades names the other period in CHECK_CORE_CLK_PERIOD.
+set ::env(CORE_CLK_PERIOD) 689.6
+if {[info exists ::env(CHECK_CORE_CLK_PERIOD)]} { set ::env(CORE_CLK_PERIOD) $::env(CHECK_CORE_CLK_PERIOD) }
+
 # LIBRARIES
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \

@@ -327,18 +327,22 @@ if {[file exists $stitched]} {
 
 # CONSTRAINTS OF EACH MODE
 # Each mode picks its reference registers on the extracted wires at the slow corner, as sign-off does.
+# Mode func is written for each grade, with the grade's core_clk period.
 source $kit/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
-foreach mode {func shift} {
-    set_mode $mode
-    define_scene $mode -mode $mode -liberty [corner_libs SS]
+set sdc_views {func_1450 func 689.6 func_1350 func 740.7 shift shift 689.6}
+foreach {view mode period} $sdc_views {
+    set_mode $view
+    define_scene $view -mode $view -liberty [corner_libs SS]
     set ::env(SIGNOFF_MODE) $mode
     set ::env(SIGNOFF_ROLE) slow
     set ::env(SIGNOFF_CORNER) SS
-    read_sdc -mode $mode [file join $::env(PROJECT_ROOT) constraints $mode.sdc]
+    set ::env(CORE_CLK_PERIOD) $period
+    read_sdc -mode $view [file join $::env(PROJECT_ROOT) constraints $mode.sdc]
 }
-foreach mode {func shift} {
-    write_sdc -mode $mode $views/$design.$mode.sdc
-    prepend_comment $views/$design.$mode.sdc "# $stamp, mode $mode at SS"
+set ::env(CORE_CLK_PERIOD) 689.6
+foreach {view mode period} $sdc_views {
+    write_sdc -mode $view $views/$design.$view.sdc
+    prepend_comment $views/$design.$view.sdc "# $stamp, mode $mode at SS, core_clk period $period ps"
 }

@@ -146,18 +146,17 @@ module forestay_rbp #(
     wire         beat_ready = ready & ~(s_axis_tlast & hold_last);
 
     // Both terms are formed from registers and the reset ahead of the port,
-    // so s_axis_tlast passes one gate. The path has about 60 ps at the slow
-    // corner once the clock derates are taken off its 115 ps budget, and the
-    // gate is a kit cell because synthesis would otherwise fold the reset
-    // term into it. s_axis_tready = ready_any | (ready_inner & ~s_axis_tlast).
+    // so s_axis_tlast passes one gate. The gate sits behind a wrapper because
+    // synthesis would otherwise fold the reset term into it.
+    // s_axis_tready = ready_any | (ready_inner & ~s_axis_tlast).
     wire         ready_any_n = ~(ready & ~hold_last & rst_n);
     wire         ready_inner_n = ~(ready & rst_n);
 
-    OAI21x1_ASAP7_75t_R u_ready_gate (
-        .A1 (s_axis_tlast),
-        .A2 (ready_inner_n),
-        .B  (ready_any_n),
-        .Y  (s_axis_tready)
+    rbp_ready_gate u_ready_gate (
+        .last    (s_axis_tlast),
+        .inner_n (ready_inner_n),
+        .any_n   (ready_any_n),
+        .ready   (s_axis_tready)
     );
 
     // The core's own accept and stall leave out the asynchronous reset term.

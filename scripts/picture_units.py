@@ -36,7 +36,7 @@ NAME_RULES = [
     (r"u_sorter\.u_queue\.", "queue"),
     (r"u_sorter\.u_formatter\.", "formatter"),
     (r"u_sorter\.", "sorter"),
-    (r"u_ingest\.|u_ready_gate$", "ingest"),
+    (r"u_ingest\.|u_ready_gate\.", "ingest"),
     (r"u_tile_buffer\.", "tile_buffer"),
     (r"u_offset_histogram\.|u_tile_planner\.", "histogram"),
     (r"u_degree_counters\.", "degree"),

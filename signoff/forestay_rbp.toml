@@ -12,6 +12,7 @@ gds = "build/flow/forestay_rbp.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_CLK_PERIOD = "740.7" }
 
 [[mode]]
 name = "shift"
@@ -117,15 +118,16 @@ reason = "reset assertion through the synchronizer's asynchronous clear; the res
 # The abstract and the timing models that the top reads, as make views-copy keeps them.
 
 [[rebuilt]]
-committed = "views/release-1.1/forestay_rbp.lef"
+committed = "views/forestay_rbp.lef"
 built = "build/flow/views/forestay_rbp.lef"
 
 [[rebuilt]]
-committed = "views/release-1.1/forestay_rbp.*.lib"
+committed = "views/forestay_rbp.*.lib"
 built = "build/flow/views/forestay_rbp.*.lib"
 
 # GOALS
-# Area and power of the block, which sits four times in the accelerator.
+# Area and power of the block, which sits four times in the accelerator: the goals of release 1.1,
+# then the budgets of the grade. Power is at the workload at TT, at this configuration's clock.
 
 [[goal]]
 figure = "placed_cells"
@@ -139,3 +141,16 @@ max = 16200
 figure = "standard_cell_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max = 64.0
+
+[[goal]]
+figure = "placed_cells"
+max = 105000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 18700
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 67.0

@@ -1,17 +1,18 @@
-include = "signoff/forestay_rbp.limits.toml"
-design = "eco/design.json"
+include = "signoff/forestay_rbp_1450.limits.toml"
+design = "design_1450.json"
 patience = 2
 
 [files]
-synth = "build/eco/synth.v"
-def = "build/eco/final.def"
-gds = "build/eco/forestay_rbp.gds"
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/forestay_rbp.gds"
 
 # MODES
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_CLK_PERIOD = "689.6" }
 
 [[mode]]
 name = "shift"
@@ -118,32 +119,15 @@ reason = "reset assertion through the synchronizer's asynchronous clear; the res
 
 [[rebuilt]]
 committed = "views/forestay_rbp.lef"
-built = "build/eco/views/forestay_rbp.lef"
+built = "build/flow/views/forestay_rbp.lef"
 
 [[rebuilt]]
 committed = "views/forestay_rbp.*.lib"
-built = "build/eco/views/forestay_rbp.*.lib"
+built = "build/flow/views/forestay_rbp.*.lib"
 
-# FROZEN LAYOUT
-# The ECO starts from the routed layout of release 1.1 as the flow writes it. The sign-off tools
-# read that database through its DEF.
-
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-
-# GOALS OF THE ECO
-
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2000
-
-# GOALS OF RELEASE 1.1
-# Area and power of the block, which sits four times in the accelerator.
+# GOALS
+# Area and power of the block, which sits four times in the accelerator: the goals of release 1.1,
+# then the budgets of the grade. Power is at the workload at TT, at this configuration's clock.
 
 [[goal]]
 figure = "placed_cells"
@@ -156,4 +140,17 @@ max = 16200
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 64.0
+max = 68.7
+
+[[goal]]
+figure = "placed_cells"
+max = 105000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 18700
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 72.0
