@@ -51,7 +51,7 @@ $(EQUIV_IN)/stages/ladder.txt: $(DESIGN_JSON) $(EQUIV_RTL) tools/synth.tcl tools
 		MACRO_LIBS="$(foreach box,$(EQUIV_BOXES),$(KIT_DIR)/lib/macros/$(box).lib)" \
 		SDC=constraints/func.sdc SDC_DIR=/opt/signoff \
 		DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*" \
-		SIGNOFF_MODE=func SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS \
+		SIGNOFF_MODE=func SIGNOFF_ROLE=slow SIGNOFF_CORNER=SS CORE_CLK_PERIOD=$(FLOW_PERIOD) \
 		$(SYNTH_TOOL) tools/equiv_stages.tcl > $(EQUIV_DIR)/stages.log 2>&1 \
 		|| { cat $(EQUIV_DIR)/stages.log; exit 1; }
 	@test -s $@ || { echo "equiv: synthesis wrote no stages" >&2; exit 1; }
