@@ -43,19 +43,49 @@ module forestay_rbp #(
     output wire [15:0]  scan_out
 );
 
-    // LAST-BEAT HOLD THRESHOLD
-    // Latency from a tile's last beat to its first output beat without
-    // back-pressure: 6 cycles to the first row at the sorter (input buffer
-    // and checks, row write, row read and register, degree lookup and
-    // register), then the window fill, the bitonic levels and 5 cycles of
-    // rank, crossbar, formatter and output register.
-    localparam integer FRONT_CYCLES = 6;
+    // PIPELINE STAGES
+    // Cycles from the edge that accepts a tile's last beat to its first beat
+    // in the output register, without back-pressure. The units check that
+    // their own stages match.
     localparam integer WINDOW_ROWS = SORT_WINDOW / 8;
-    localparam integer SORT_STAGES = (SORT_WINDOW == 32) ? 5 : 4;
-    localparam integer NETWORK_LEVELS = SORT_STAGES * (SORT_STAGES + 1) / 2;
-    localparam integer BACK_CYCLES = WINDOW_ROWS + NETWORK_LEVELS + 5;
-    localparam integer SPARE_ROWS = 47 - FRONT_CYCLES - BACK_CYCLES;
-    localparam integer HOLD_ROWS = (SPARE_ROWS < 3) ? 3 : SPARE_ROWS;
+    localparam integer SORT_ORDER = (SORT_WINDOW == 32) ? 5 : 4;
+    localparam integer NETWORK_LEVELS = SORT_ORDER * (SORT_ORDER + 1) / 2;
+    localparam integer INGEST_CYCLES = 2;       // input buffer and checks, row write
+    localparam integer READ_CYCLES = 2;         // row read, row register
+    localparam integer LOOKUP_CYCLES = 2;       // degree lookup, register
+    localparam integer FILL_CYCLES = WINDOW_ROWS;
+    localparam integer RANK_CYCLES = 2;
+    localparam integer QUEUE_CYCLES = 1;
+    localparam integer SELECT_CYCLES = 1;       // beat select
+    localparam integer OUTPUT_CYCLES = 1;
+    localparam integer PIPELINE_CYCLES = INGEST_CYCLES + READ_CYCLES + LOOKUP_CYCLES + FILL_CYCLES
+                                       + NETWORK_LEVELS + RANK_CYCLES + QUEUE_CYCLES + SELECT_CYCLES
+                                       + OUTPUT_CYCLES;
+
+    // LAST-BEAT HOLD THRESHOLD
+    // The east side accepts the first beat one edge after it enters the
+    // output register, hence the 1.
+    localparam integer LATENCY_BOUND = 48;
+    localparam integer HOLD_ROWS = LATENCY_BOUND - 1 - PIPELINE_CYCLES;
+
+    // WINDOW CREDITS
+    // A credit is out from the cycle in which readout tests it to the cycle
+    // after its window's last beat enters the output register. One window
+    // every WINDOW_ROWS cycles needs the loop's worth of credits, and one
+    // more is kept in reserve.
+    localparam integer CREDIT_TEST_CYCLES = 1;
+    localparam integer CREDIT_RETURN_CYCLES = 1;
+    localparam integer CREDIT_LOOP = CREDIT_TEST_CYCLES + READ_CYCLES + LOOKUP_CYCLES + FILL_CYCLES
+                                   + NETWORK_LEVELS + RANK_CYCLES + QUEUE_CYCLES + SELECT_CYCLES
+                                   + OUTPUT_CYCLES + (WINDOW_ROWS - 1) + CREDIT_RETURN_CYCLES;
+    localparam integer CREDITS = (CREDIT_LOOP + WINDOW_ROWS - 1) / WINDOW_ROWS + 1;
+
+    generate
+        if (HOLD_ROWS < 3) begin : g_hold_too_short
+            $error("forestay_rbp: %0d pipeline cycles leave a last-beat hold of %0d rows, below 3",
+                   PIPELINE_CYCLES, HOLD_ROWS);
+        end
+    endgenerate
 
     assign scan_out = 16'd0;
 
@@ -185,7 +215,8 @@ module forestay_rbp #(
     wire         overlong_event;
 
     rbp_ingest #(
-        .HOLD_ROWS (HOLD_ROWS)
+        .HOLD_ROWS     (HOLD_ROWS),
+        .INGEST_CYCLES (INGEST_CYCLES)
     ) u_ingest (
         .clk             (core_clk),
         .rst_n           (rst_n),
@@ -321,7 +352,10 @@ module forestay_rbp #(
     wire         sorter_row_tile_last;
 
     rbp_readout #(
-        .SORT_WINDOW (SORT_WINDOW)
+        .SORT_WINDOW        (SORT_WINDOW),
+        .CREDIT_TEST_CYCLES (CREDIT_TEST_CYCLES),
+        .READ_CYCLES        (READ_CYCLES),
+        .LOOKUP_CYCLES      (LOOKUP_CYCLES)
     ) u_readout (
         .clk             (core_clk),
         .rst_n           (rst_n),
@@ -352,7 +386,15 @@ module forestay_rbp #(
 
     // SORTER AND OUTPUT
     rbp_sorter #(
-        .SORT_WINDOW (SORT_WINDOW)
+        .SORT_WINDOW          (SORT_WINDOW),
+        .FILL_CYCLES          (FILL_CYCLES),
+        .NETWORK_LEVELS       (NETWORK_LEVELS),
+        .RANK_CYCLES          (RANK_CYCLES),
+        .QUEUE_CYCLES         (QUEUE_CYCLES),
+        .SELECT_CYCLES        (SELECT_CYCLES),
+        .OUTPUT_CYCLES        (OUTPUT_CYCLES),
+        .CREDIT_RETURN_CYCLES (CREDIT_RETURN_CYCLES),
+        .CREDITS              (CREDITS)
     ) u_sorter (
         .clk             (core_clk),
         .rst_n           (rst_n),

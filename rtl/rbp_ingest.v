@@ -1,6 +1,7 @@
 // Input buffer, record checks and row write of the incoming tile.
 module rbp_ingest #(
-    parameter HOLD_ROWS = 18            // last-beat hold threshold on unread rows
+    parameter HOLD_ROWS = 24,           // last-beat hold threshold on unread rows
+    parameter INGEST_CYCLES = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -44,6 +45,13 @@ module rbp_ingest #(
     output reg  [3:0]   drop_add,
     output reg          overlong_event
 );
+
+    // STAGE CHECK
+    generate
+        if (INGEST_CYCLES != 2) begin : g_stage_mismatch
+            $error("rbp_ingest: stage count of the top differs from the input buffer and row write");
+        end
+    endgenerate
 
     // TILE AT THE INPUT
     reg          in_tile;               // next beat continues a tile

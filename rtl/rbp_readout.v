@@ -1,6 +1,9 @@
 // Reads held tiles row by row in windows, looks up degrees and feeds the sorter.
 module rbp_readout #(
-    parameter SORT_WINDOW = 32
+    parameter SORT_WINDOW = 32,
+    parameter CREDIT_TEST_CYCLES = 1,
+    parameter READ_CYCLES = 2,
+    parameter LOOKUP_CYCLES = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -41,6 +44,13 @@ module rbp_readout #(
 
     localparam integer WINDOW_ROWS = SORT_WINDOW / 8;
     localparam [1:0] LAST_WINDOW_ROW = WINDOW_ROWS[1:0] - 2'd1;
+
+    // STAGE CHECK
+    generate
+        if (CREDIT_TEST_CYCLES != 1 || READ_CYCLES != 2 || LOOKUP_CYCLES != 2) begin : g_stage_mismatch
+            $error("rbp_readout: stage counts of the top differ from the row pipeline");
+        end
+    endgenerate
 
     // TILES WAITING
     reg  [1:0]   waiting;

@@ -1,6 +1,14 @@
 // Back half of Forestay-RBP: window sort, record store and east stream.
 module rbp_sorter #(
-    parameter SORT_WINDOW = 32
+    parameter SORT_WINDOW = 32,
+    parameter FILL_CYCLES = 4,
+    parameter NETWORK_LEVELS = 15,
+    parameter RANK_CYCLES = 2,
+    parameter QUEUE_CYCLES = 1,
+    parameter SELECT_CYCLES = 1,
+    parameter OUTPUT_CYCLES = 1,
+    parameter CREDIT_RETURN_CYCLES = 1,
+    parameter CREDITS = 10              // windows in flight, also store slots and queue entries
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -35,22 +43,24 @@ module rbp_sorter #(
     localparam META_WIDTH = 2 + ROW_BITS;
     localparam SELECT_WIDTH = SORT_WINDOW * ROW_BITS;
 
-    // A credit is out for 2*ROWS + LEVELS + 5 cycles from the window's first
-    // row until it can be seen again, and for ISSUE_LEAD cycles before that
-    // row. The readout tests the credit a cycle before window_issue and sends
-    // the first row four cycles after it. Enough credits for one window every
-    // ROWS cycles keep the readout gapless, and one window more is kept in
-    // reserve so that a stage added later in the loop costs no throughput.
-    localparam ISSUE_LEAD = 5;
-    localparam HOLD = 2 * ROWS + LEVELS + 5 + ISSUE_LEAD;
-    localparam CREDITS = (HOLD + ROWS - 1) / ROWS + 1;
-    localparam [3:0] CREDITS_INIT = CREDITS[3:0];
+    localparam COUNT_BITS = $clog2(CREDITS + 1);
+    localparam [COUNT_BITS-1:0] CREDITS_INIT = CREDITS[COUNT_BITS-1:0];
     localparam [ROW_BITS-1:0] ONE = 1;
 
+    // STAGE CHECK
+    // The top derives the hold threshold and the credits from these counts.
+    generate
+        if (FILL_CYCLES != ROWS || NETWORK_LEVELS != LEVELS || RANK_CYCLES != 2 || QUEUE_CYCLES != 1
+            || SELECT_CYCLES != 1 || OUTPUT_CYCLES != 1 || CREDIT_RETURN_CYCLES != 1) begin : g_stage_mismatch
+            $error("rbp_sorter: stage counts of the top differ from the sorter's units");
+        end
+    endgenerate
+
     // WINDOW CREDITS
-    reg  [3:0] credit_count_q;
-    wire       credit_return;
-    wire [3:0] credit_count_next = credit_count_q - {3'd0, window_issue} + {3'd0, credit_return};
+    reg  [COUNT_BITS-1:0] credit_count_q;
+    wire                  credit_return;
+    wire [COUNT_BITS-1:0] credit_count_next = credit_count_q - {{(COUNT_BITS-1){1'b0}}, window_issue}
+                                            + {{(COUNT_BITS-1){1'b0}}, credit_return};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -58,13 +68,13 @@ module rbp_sorter #(
             window_credit <= 1'b1;
         end else begin
             credit_count_q <= credit_count_next;
-            window_credit <= credit_count_next != 4'd0;
+            window_credit <= credit_count_next != {COUNT_BITS{1'b0}};
         end
     end
 
     always @(posedge clk) begin
         if (rst_n && window_issue)
-            assert (credit_count_q != 4'd0);
+            assert (credit_count_q != {COUNT_BITS{1'b0}});
     end
 
     // ROW POSITION
