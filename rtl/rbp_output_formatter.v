@@ -1,4 +1,4 @@
-// Beat sequencing, tile markers and plan, skid buffer and east output register.
+// Beat sequencing, tile markers and plan, and the east output entries.
 module rbp_output_formatter #(
     parameter ROW_BITS = 2
 ) (
@@ -26,7 +26,12 @@ module rbp_output_formatter #(
 );
 
     localparam [ROW_BITS-1:0] ONE = 1;
-    localparam BEAT_WIDTH = 512 + 167 + 2;
+    localparam BEAT_WIDTH = 512 + 167 + 1;
+    localparam ENTRIES = 3;
+    localparam [2:0] ENTRY_COUNT = ENTRIES;
+    localparam SLICES = 34;
+    localparam SLICE_WIDTH = BEAT_WIDTH / SLICES;
+    localparam [ENTRIES-1:0] FIRST = 1;
 
     // BEAT SEQUENCER
     reg  [ROW_BITS-1:0] beat_q;
@@ -77,28 +82,75 @@ module rbp_output_formatter #(
         window_last_q <= window_end;
     end
 
-    wire [BEAT_WIDTH-1:0] incoming = {window_last_q, last_q, user_q, beat_records};
+    wire [BEAT_WIDTH-1:0] incoming = {last_q, user_q, beat_records};
 
-    // SKID BUFFER
-    // The stall is registered, so a beat issued while the stall rises still
-    // arrives. Two entries hold it and the beat already on its way.
-    reg  [1:0]            skid_count_q;
-    reg                   skid_read_q;
-    reg                   skid_write_q;
-    reg                   output_valid_q;
-    wire [BEAT_WIDTH-1:0] skid_beat [0:1];
+    // ENTRY POINTERS AND FLAGS
+    // m_axis_tready reaches only the read pointers, the full flags and the
+    // stall. Each of these flops gets two next values formed from flops, with
+    // reset folded in, and m_axis_tready picks one of them in the last gate.
+    reg  [ENTRIES-1:0] write_q;     // one-hot
+    reg  [ENTRIES-1:0] read_q;      // one-hot
+    reg  [ENTRIES-1:0] full_q;
+
+    wire [ENTRIES-1:0] write_entry = write_q & {ENTRIES{issued_q}};
+    wire [ENTRIES-1:0] read_moved = {read_q[ENTRIES-2:0], read_q[ENTRIES-1]};
+    wire [ENTRIES-1:0] read_if_ready = !rst_n ? FIRST : m_axis_tvalid ? read_moved : read_q;
+    wire [ENTRIES-1:0] read_if_idle = !rst_n ? FIRST : read_q;
+    wire [ENTRIES-1:0] full_filled = full_q | write_entry;
+    wire [ENTRIES-1:0] full_if_ready = {ENTRIES{rst_n}} & full_filled & ~(read_q & {ENTRIES{m_axis_tvalid}});
+    wire [ENTRIES-1:0] full_if_idle = {ENTRIES{rst_n}} & full_filled;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            write_q <= FIRST;
+        else if (issued_q)
+            write_q <= {write_q[ENTRIES-2:0], write_q[ENTRIES-1]};
+    end
+
+    always @(posedge clk) begin
+        read_q <= m_axis_tready ? read_if_ready : read_if_idle;
+        full_q <= m_axis_tready ? full_if_ready : full_if_idle;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && issued_q)
+            assert ((full_q & write_q) == {ENTRIES{1'b0}});
+    end
+
+    // STALL
+    // The stall is registered, so a beat issued as it rises still arrives a
+    // cycle later. It rises when the entries held, the beat arriving and the
+    // beat being issued would fill every entry.
+    reg  [2:0] held;
+    integer    k;
+
+    always @* begin
+        held = 3'd0;
+        for (k = 0; k < ENTRIES; k = k + 1)
+            held = held + {2'b00, full_q[k]};
+    end
+
+    wire [2:0] pending = held + {2'b00, issued_q} + {2'b00, issue};
+    wire       stall_kept = pending >= ENTRY_COUNT;
+    wire       stall_sent = pending > ENTRY_COUNT;
+    wire       stall_if_ready = rst_n & (m_axis_tvalid ? stall_sent : stall_kept);
+    wire       stall_if_idle = rst_n & stall_kept;
+
+    always @(posedge clk)
+        stall_q <= m_axis_tready ? stall_if_ready : stall_if_idle;
+
+    // OUTPUT ENTRIES
+    wire [BEAT_WIDTH-1:0] entry_beat [0:ENTRIES-1];
 
     genvar e;
     generate
-        for (e = 0; e < 2; e = e + 1) begin : g_skid
-            localparam [0:0]      ENTRY = e;
-
+        for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
             wire                  entry_clk;
             reg  [BEAT_WIDTH-1:0] entry_q;
 
             rbp_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (issued_q & (skid_write_q == ENTRY)),
+                .enable      (write_entry[e]),
                 .test_enable (test_mode),
                 .gated_clk   (entry_clk)
             );
@@ -106,71 +158,67 @@ module rbp_output_formatter #(
             always @(posedge entry_clk)
                 entry_q <= incoming;
 
-            assign skid_beat[e] = entry_q;
+            assign entry_beat[e] = entry_q;
         end
     endgenerate
 
-    wire                  skid_busy = skid_count_q != 2'd0;
-    wire [BEAT_WIDTH-1:0] skid_head = skid_beat[skid_read_q];
-    wire                  output_free = ~output_valid_q | m_axis_tready;
-    wire                  output_load = output_free & (skid_busy | issued_q);
-    wire                  skid_pop = output_free & skid_busy;
-    wire                  skid_push = issued_q & ~(output_free & ~skid_busy);
-    wire [BEAT_WIDTH-1:0] next_beat = skid_busy ? skid_head : incoming;
-    wire [1:0]            skid_count_next = skid_count_q + {1'b0, skid_push} - {1'b0, skid_pop};
+    // PORT MULTIPLEXER
+    // Each slice of the beat has its own copy of the read pointer, so that a
+    // select flop drives few multiplexer gates. With a single pointer its
+    // fan-out tree alone missed the output budget in synthesis.
+    wire [BEAT_WIDTH-1:0] head_beat;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            skid_count_q <= 2'd0;
-            skid_read_q <= 1'b0;
-            skid_write_q <= 1'b0;
-            stall_q <= 1'b0;
-            output_valid_q <= 1'b0;
-        end else begin
-            skid_count_q <= skid_count_next;
-            if (skid_pop)
-                skid_read_q <= ~skid_read_q;
-            if (skid_push)
-                skid_write_q <= ~skid_write_q;
-            stall_q <= ({1'b0, skid_count_next} + {2'b00, issue}) >= 3'd2;
-            if (output_free)
-                output_valid_q <= skid_busy | issued_q;
+    genvar s;
+    generate
+        for (s = 0; s < SLICES; s = s + 1) begin : g_slice
+            reg  [ENTRIES-1:0]     select_q;
+            reg  [SLICE_WIDTH-1:0] slice;
+            integer                j;
+
+            wire [ENTRIES-1:0]     select_moved = {select_q[ENTRIES-2:0], select_q[ENTRIES-1]};
+            wire [ENTRIES-1:0]     select_if_ready = !rst_n ? FIRST : m_axis_tvalid ? select_moved : select_q;
+            wire [ENTRIES-1:0]     select_if_idle = !rst_n ? FIRST : select_q;
+
+            always @(posedge clk)
+                select_q <= m_axis_tready ? select_if_ready : select_if_idle;
+
+            always @(posedge clk) begin
+                if (rst_n)
+                    assert (select_q == read_q);
+            end
+
+            always @* begin
+                slice = {SLICE_WIDTH{1'b0}};
+                for (j = 0; j < ENTRIES; j = j + 1) begin
+                    if (select_q[j])
+                        slice = slice | entry_beat[j][s*SLICE_WIDTH +: SLICE_WIDTH];
+                end
+            end
+
+            assign head_beat[s*SLICE_WIDTH +: SLICE_WIDTH] = slice;
         end
-    end
+    endgenerate
 
-    // OUTPUT REGISTER
-    // m_axis_tready reaches the load enables directly. The register is not
-    // clock-gated, because a gate sits early in the clock tree and would need
-    // the enable long before the east budget delivers it.
-    reg  [511:0] data_q;
-    reg  [166:0] out_user_q;
-    reg          out_last_q;
-
-    always @(posedge clk) begin
-        if (output_load) begin
-            data_q <= next_beat[511:0];
-            out_user_q <= next_beat[678:512];
-            out_last_q <= next_beat[679];
-        end
-    end
+    assign m_axis_tdata = head_beat[511:0];
+    assign m_axis_tuser = head_beat[678:512];
+    assign m_axis_tlast = head_beat[679];
+    assign m_axis_tvalid = |(full_q & read_q);
 
     // CREDIT RETURN
-    // Registered to keep m_axis_tready off the credit counter. The sorter
-    // counts this cycle in its credit loop.
-    reg          credit_return_q;
+    // Returned the cycle after the window's last beat is written into an
+    // entry. The beat's records left the store row at that edge, and its
+    // queue entry was popped when the beat was issued, so both are free.
+    // Under back-pressure the credit can come back before the beat leaves,
+    // which is safe because the stall, not the credits, guards the entries.
+    reg                   credit_return_q;
 
     always @(posedge clk) begin
         if (!rst_n)
             credit_return_q <= 1'b0;
         else
-            credit_return_q <= output_load & next_beat[680];
+            credit_return_q <= issued_q & window_last_q;
     end
 
     assign credit_return = credit_return_q;
-
-    assign m_axis_tdata = data_q;
-    assign m_axis_tvalid = output_valid_q;
-    assign m_axis_tlast = out_last_q;
-    assign m_axis_tuser = out_user_q;
 
 endmodule
