@@ -15,15 +15,15 @@ module rbp_offset_histogram (
 );
 
     // ROW HITS
-    // One bit for each offset and slot. They are counted in the next stage,
-    // beside the running sum, to keep the wide fanout of the row register off
-    // the adder tree.
+    // One bit for each offset and slot, and the row's kept bits. They are
+    // counted in the next stage, beside the running sums, to keep the record
+    // checks and the wide fanout of the row register off the adder trees.
     reg  [7:0]   row_hit [0:26];
     reg          step_valid;
     reg  [26:0]  step_first;            // one copy for each offset
     reg          step_last;
     reg  [11:0]  step_size;
-    reg  [3:0]   step_kept;             // kept records of the row
+    reg  [7:0]   step_keep;
 
     genvar offset;
     generate
@@ -48,8 +48,7 @@ module rbp_offset_histogram (
         step_first <= {27{row_first}};
         step_last <= row_last;
         step_size <= row_tile_size;
-        step_kept <= {3'd0, row_keep[0]} + {3'd0, row_keep[1]} + {3'd0, row_keep[2]} + {3'd0, row_keep[3]} +
-                     {3'd0, row_keep[4]} + {3'd0, row_keep[5]} + {3'd0, row_keep[6]} + {3'd0, row_keep[7]};
+        step_keep <= row_keep;
     end
 
     // TILE COUNTS
@@ -78,6 +77,8 @@ module rbp_offset_histogram (
     // TILE WORK
     // W goes with the counts, so the planner need not wait for its prefix sums.
     reg  [11:0]  running_work;
+    wire [3:0]   step_kept = {3'd0, step_keep[0]} + {3'd0, step_keep[1]} + {3'd0, step_keep[2]} + {3'd0, step_keep[3]} +
+                             {3'd0, step_keep[4]} + {3'd0, step_keep[5]} + {3'd0, step_keep[6]} + {3'd0, step_keep[7]};
     wire [11:0]  work_base = step_first[0] ? 12'd0 : running_work;
     wire [11:0]  work_total = work_base + {8'd0, step_kept};
 

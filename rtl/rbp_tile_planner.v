@@ -87,6 +87,9 @@ module rbp_tile_planner (
             reg  [4:0]  cut;
             wire [59:0] level_terms;
             wire [11:0] operand;
+            wire [7:0]  total_low;
+            wire [5:0]  total_high;
+            wire [5:0]  total_high_carry;
             wire [12:0] total;
             wire        adds;
             wire        fits;
@@ -100,7 +103,14 @@ module rbp_tile_planner (
             end
 
             assign operand = level_terms[11:0] | level_terms[23:12] | level_terms[35:24] | level_terms[47:36] | level_terms[59:48] | divisor_inverse[11:0];
-            assign total = {1'b0, partial} + {1'b0, operand} + {12'd0, cut_active};
+
+            // Carry select, because synthesis builds the thirteen-bit sum as one
+            // ripple chain, which does not meet 689.6 ps once placed.
+            assign total_low = {1'b0, partial[6:0]} + {1'b0, operand[6:0]} + {7'd0, cut_active};
+            assign total_high = {1'b0, partial[11:7]} + {1'b0, operand[11:7]};
+            assign total_high_carry = {1'b0, partial[11:7]} + {1'b0, operand[11:7]} + 6'd1;
+            assign total = {total_low[7] ? total_high_carry : total_high, total_low[6:0]};
+
             assign adds = |(prefix_level & LANE_BITS);
             assign fits = total[12] & ~divisor_large;
 
