@@ -3,12 +3,14 @@ Forestay-RBP interface
 
 Forestay-RBP (``forestay_rbp``) takes the pair stream of the neighbor-search unit on its west edge, holds one tile of up to 2,048 pair records while the next tile arrives, and sends the same records east to the gather-GEMM-scatter engine. Within each window of ``SORT_WINDOW`` records the records are reordered so that every output beat addresses eight different scatter-add banks, and each tile carries a work plan on ``m_axis_tuser``. A 32-bit AHB-Lite register file on ``hclk`` holds the configuration and the status counters.
 
+The block comes in two speed grades, with ``core_clk`` at 1.35 GHz or at 1450 MHz. Both grades have the same RTL and layout, so every cycle count in this document holds for both.
+
 This document gives what is seen at the ports and registers. The internal structure is in the specification (Forestay-RBP plan).
 
 Ports
 -----
 
-Every output is driven from a register except ``s_axis_tready``, which is gated by ``s_axis_tlast`` and by ``core_rst_n`` as described under Input flow control. Inputs are sampled on the rising edge of their clock.
+Every output is formed from registers only, except ``s_axis_tready``, which is gated by ``s_axis_tlast`` and by ``core_rst_n`` as described under Input flow control. The east stream outputs pass a three-way multiplexer whose data and select inputs are registers. Inputs are sampled on the rising edge of their clock.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +23,7 @@ Every output is driven from a register except ``s_axis_tready``, which is gated 
    * - ``core_clk``
      - in
      -
-     - Stream clock, 740.7 ps (1.35 GHz)
+     - Stream clock, 740.7 ps (1.35 GHz) or 689.6 ps (1450 MHz) by speed grade
    * - ``core_rst_n``
      - in
      - async
@@ -106,7 +108,7 @@ A record is 64 bits.
    * - 62:58
      - OFFSET, kernel offset 0 to 26
    * - 57:29
-     - IN_INDEX, input voxel index. From release 1.2, 0x1FFF_FFFF is reserved for a neighbor outside the voxel grid
+     - IN_INDEX, input voxel index. 0x1FFF_FFFF is reserved for a neighbor outside the voxel grid
    * - 28:0
      - OUT_INDEX, output voxel index
 
@@ -122,9 +124,9 @@ Each record of an accepted beat is checked against the configuration that its ti
 * OFFSET is above 26.
 * OFFSET_MASK bit OFFSET is 0.
 * OUT_INDEX bits 2:0 differ from the slot number.
-* IN_INDEX is 0x1FFF_FFFF, the reserved index (release 1.2 and later).
+* IN_INDEX is 0x1FFF_FFFF, the reserved index.
 
-Releases 1.0 and 1.1 have only the first three checks and keep a record with the reserved index. A record that fails more than one check is still counted once. A null record is never checked, so a null record that carries the reserved index leaves DROP_COUNT unchanged.
+A record that fails more than one check is still counted once. A null record is never checked, so a null record that carries the reserved index leaves DROP_COUNT unchanged.
 
 A dropped record and every null record leave the block as 64 zero bits. A kept record leaves unchanged. In the rest of this document "record" means a kept record, and the work W of a tile is its number of kept records.
 
@@ -204,7 +206,7 @@ Throughput and latency
 
 With ``m_axis_tready`` held high and back-to-back full tiles of 256 beats, the block accepts one beat every cycle and sends one beat every cycle, so a tile takes 256 core cycles.
 
-Latency is counted from the core_clk edge at which a tile's last beat is accepted to the edge at which its first output beat is accepted. It is at most 48 cycles for every tile when ``m_axis_tready`` is held high. The bound holds for tiles of any length and mix.
+Latency is counted from the core_clk edge at which a tile's last beat is accepted to the edge at which its first output beat is accepted. It is at most 48 cycles for every tile when ``m_axis_tready`` is held high. The bound holds for tiles of any length and mix. Back-to-back full tiles have a latency of 24 cycles.
 
 Registers
 ---------

@@ -1,7 +1,7 @@
 Forestay-RBP plan
 =================
 
-Forestay-RBP is the rulebook partitioner of one sparse-convolution cluster. It sits between the neighbor-search unit (west) and the gather-GEMM-scatter engine (east), holds one 2,048-pair tile in a ping-pong buffer while the next arrives, counts work per kernel offset and per output voxel, plans equal-work tiles, and reorders the pairs in windows so that no output beat addresses one scatter-add bank twice. It is one flat ASAP7 block, closed at 1.35 GHz on a derived automotive set-up. What is seen at the ports and registers is in the Forestay-RBP interface, which this plan does not repeat.
+Forestay-RBP is the rulebook partitioner of one sparse-convolution cluster. It sits between the neighbor-search unit (west) and the gather-GEMM-scatter engine (east), holds one 2,048-pair tile in a ping-pong buffer while the next arrives, counts work per kernel offset and per output voxel, plans equal-work tiles, and reorders the pairs in windows so that no output beat addresses one scatter-add bank twice. It is one flat ASAP7 block in two speed grades, 1.35 GHz (740.7 ps) and 1450 MHz (689.6 ps). The layout is closed at 1450 MHz on a derived automotive set-up, and that one layout is signed off at both grades. What is seen at the ports and registers is in the Forestay-RBP interface, which this plan does not repeat.
 
 Units
 -----
@@ -17,7 +17,7 @@ Data flows west to east through these units, one module a file.
      - Job
    * - top
      - ``forestay_rbp``
-     - Ports, reset synchronizer, unit wiring, the ``s_axis_tready`` gate
+     - Ports, reset synchronizer, unit wiring, the pipeline stage counts and what is derived from them, the ``s_axis_tready`` gate
    * - ingest
      - ``rbp_ingest``
      - Input register, record checks, four-entry input buffer, tile configuration capture, row write, tile length, last-beat hold
@@ -44,7 +44,7 @@ Data flows west to east through these units, one module a file.
      - Holds each window's records while its keys are sorted
    * - crossbar and formatter
      - ``rbp_output_crossbar``, ``rbp_output_formatter``
-     - Order queue, ranks, per-slot row select, plan and markers, skid buffer and output register
+     - Order queue, ranks, per-slot row select, plan and markers, three output entries and the port multiplexer
    * - register file
      - ``rbp_register_file``
      - AHB-Lite slave on hclk, configuration and status registers
@@ -52,8 +52,8 @@ Data flows west to east through these units, one module a file.
      - ``rbp_config_crossing``, ``rbp_status_crossing``
      - Held data qualified by synchronized request and acknowledge levels
    * - wrappers
-     - ``rbp_sram_256x128``, ``rbp_regfile_64x64``, ``rbp_clock_gate``, ``rbp_sync``, ``rbp_reset_sync``
-     - Every macro, clock gate and synchronizer. Synchronizer flops are named ``sync_stage``
+     - ``rbp_sram_256x128``, ``rbp_regfile_64x64``, ``rbp_clock_gate``, ``rbp_sync``, ``rbp_reset_sync``, ``rbp_ready_gate``
+     - Every macro, clock gate and synchronizer, and the kit cell of the ``s_axis_tready`` gate. Synchronizer flops are named ``sync_stage``
 
 Readout to sorter
 -----------------
@@ -95,7 +95,7 @@ The front half (ingest to readout) and the back half (sort network to output) me
      - 1
      - From the formatter, a pulse when a tile's first beat takes its plan. ``plan_valid`` must be high then, which an assertion in the formatter checks
 
-The sorter returns a credit when a window's last beat has entered the output register. Credits cover the window store rows and the order queue, so sorted orders never wait without storage when the east side stalls.
+The sorter returns a credit when a window's last beat has been written into an output entry. Credits cover the window store rows and the order queue, so sorted orders never wait without storage when the east side stalls.
 
 Ping-pong timing
 ----------------
@@ -105,12 +105,13 @@ Tile N is written into half A while tile N-1 is read from half B. With back-to-b
 - Readout of a tile starts the cycle after its last row is written, or when the previous readout ends if that is later, and reads one row a cycle with no gap inside a window.
 - Degree updates run two cycles behind the row write. The last row's updates are still in flight while the first lookups issue, and they are forwarded to the lookups by word address, exactly as to later updates.
 - The degree counters are cleared without sweep cycles. Each macro word has a valid flop, and the 64 flops of a bank are cleared in the cycle of the new tile's first update in that half. The first update of an invalid word writes the whole word with the other lanes zero. The write data is one count byte and a one-hot lane select, ANDed per lane beside the macro, so each macro channel carries about 30 nets.
+- The speed grades added no stage between the tile-buffer read and the degree lookup or before the row write, so the last row read and last lookup of tile N and the first write and first update of tile N+2 stay one cycle apart. A stage added there would have to delay the updates by the same cycle, and it would need one more forwarding stage and a longer recent-write window in the free test.
 - Ingest raises ``s_axis_tready`` on the prediction that the half will be free in time, which holds without back-pressure. The free test is made at the new tile's first row write and first update. If the east side stalls the old readout, ingest keeps accepted beats in a four-entry input buffer until the half is free.
 
 Latency budget
 --------------
 
-Cycles are counted from the edge that accepts a tile's last beat (cycle 0) to its first output beat, without back-pressure. The bound is 48. ``SORT_WINDOW`` is 16 (see Size), so a window is R = 2 rows and the network has 10 levels.
+Cycles are counted from the edge that accepts a tile's last beat (cycle 0) to the edge that loads its first beat into an output entry, without back-pressure. The east side accepts that beat one edge later. The bound is 48. ``SORT_WINDOW`` is 16 (see Size), so a window is R = 2 rows and the network has 10 levels.
 
 .. list-table::
    :header-rows: 1
@@ -133,16 +134,20 @@ Cycles are counted from the edge that accepts a tile's last beat (cycle 0) to it
    * - sort network (10 levels)
      - 10
      - 18
-   * - rank (2), order queue, beat select, output register
+   * - rank (2), order queue, beat select, output entry
      - 5
      - 23
    * - planner, from the counts in cycle 2
      - 14
      - 16
 
-The planner takes W from the histogram together with the offset counts, so its quota division runs beside the prefix sums. It finishes seven cycles before the first beat is formed, so the beat never waits for its plan, and a window never stays in the store longer than the table says. An assertion in the formatter checks this on every tile.
+The planner takes W from the histogram together with the offset counts, so its quota division runs beside the prefix sums. It finishes seven cycles before the first beat is formed, so the beat never waits for its plan, and a window never stays in the store longer than the table says. An assertion in the formatter checks this on every tile. Each offset lane adds in two carry-select halves, so that the prefix and cut steps fit one cycle at 689.6 ps. The histogram registers each row's kept bits and counts them in the next cycle, beside the running sums.
 
-The last-beat hold (see the interface, Input flow control) releases a tile's last beat only when the previous tile has at most G rows left to read. The new tile's readout then starts at most G cycles late, so its latency is at most G + 23. The hold threshold is therefore G = 47 - 23 = 24, and the RTL derives it from the stage counts, so a stage added later lowers it. Any such stage also lengthens the credit loop below and so the window store. The latency of back-to-back full tiles is the table's total, so the tiles run measures the latency of short tiles right behind full ones, which is where the bound is reached.
+The last-beat hold releases a tile's last beat only when the previous tile has at most G rows left to read. The new tile's readout then starts at most G cycles late, and its first beat is accepted one edge after the table's total, so its latency is at most G + 23 + 1. The hold threshold is therefore G = 47 - 23 = 24.
+
+The steps of the table are named stage counts at the top of the RTL (``INGEST_CYCLES``, ``READ_CYCLES``, ``LOOKUP_CYCLES``, ``FILL_CYCLES``, ``NETWORK_LEVELS``, ``RANK_CYCLES``, ``QUEUE_CYCLES``, ``SELECT_CYCLES`` and ``OUTPUT_CYCLES``). G, the credit loop, the credits and the sorter's storage are derived from these counts. A stage added to the main pipeline is added to its count, which lowers G by one and lengthens the credit loop by one. Ingest, readout and the sorter compare the counts they are given with their own stages, and synthesis stops on a difference or when G falls below 3.
+
+Back-to-back full tiles are not held, so their latency is the table's total and one edge (24 cycles). The tiles run therefore measures the latency of short tiles right behind full ones, which is where the bound is reached.
 
 The hold also waits until the previous tile's first output beat has taken its plan. The planner therefore works on one tile at a time, the counts of a tile are copied into it at the tile's end, and the histogram set is free again at once. Three 8-beat tiles whose last beats arrive 8 cycles apart are then spaced by the hold, and each still leaves within 48 cycles of its accepted last beat.
 
@@ -151,28 +156,92 @@ Sorter
 
 The sort key of a record is {null, degree, bank, row}, 13 bits at 16 keys, with the null flag on top so that null records rank last in their slot. The missing rows of a short window get the key {1, 0xFF} and row numbers above every real row, so they rank after real nulls and never leave. Keys carry no record data. Records wait in the window store, and the crossbar selects among a window's rows within one slot.
 
-Windows are issued against credits. Readout tests the credit one cycle before it commits a window, and the window's first row reaches the sorter four cycles later, so a credit is spent five cycles ahead of its rows. A row then stays until its window's last beat enters the output register, and the credit is seen again one cycle after that, 2R + levels + 5 cycles after the first row. The loop is 24 cycles at 16 keys. At one window every R = 2 cycles it needs 12 windows, and one more is kept in reserve, so the sorter holds 13 credits. The window store has 26 rows (13,312 record flops) and the order queue 13 entries. At 32 keys the same derivation gives 10 credits and 40 rows.
+Windows are issued against credits. A credit is out from the cycle in which readout tests it to the cycle in which the sorter returns it, and the loop is summed from the same stage counts as the latency.
 
-Every network level, both rank stages, and each store row, queue entry and skid entry sit behind clock gates enabled by the window's valid bit. ``m_axis_tready`` drives the output register's load enable and the skid buffer's pop directly. The output register has no clock gate, because a gate sits early in the clock tree and would need its enable long before the east budget delivers it. The stall sent back to the beat sequencer and the credit return are registered, so ``m_axis_tready`` reaches nothing else.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - credit test and window issue
+     - 1
+   * - row read and register
+     - 2
+   * - degree lookup and register
+     - 2
+   * - window fill (R rows)
+     - 2
+   * - sort network
+     - 10
+   * - rank
+     - 2
+   * - order queue
+     - 1
+   * - beat select
+     - 1
+   * - output entry (first beat)
+     - 1
+   * - the window's other R - 1 beats
+     - 1
+   * - credit return
+     - 1
+   * - loop
+     - 24
+
+One window every R = 2 cycles needs ceil(24 / R) = 12 credits, and one more is kept in reserve, so CREDITS = 13. The window store has R x CREDITS = 26 rows (13,312 record flops) and the order queue 13 entries. The credit counter is ``$clog2(CREDITS + 1)`` = 4 bits wide, so it holds every credit without wrapping. At 32 keys the same derivation gives a loop of 33 cycles, 10 credits and 40 rows.
+
+Every network level, both rank stages, and each store row, queue entry and output entry sit behind clock gates whose enables come from registers. The east stage holds three output entries of 680 bits (``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast``). A beat is written into the entry named by the write pointer in the cycle after it is issued, and the port reads the oldest entry through a three-way multiplexer whose select is a register. An entry is written only while it is empty, which an assertion in the formatter checks, so its gate needs nothing from the east side.
+
+``m_axis_tready`` reaches only the read pointer, the three full flags and the stall sent back to the beat sequencer, and it picks between next values that are formed from registers. Besides ``read_q``, the read pointer is kept in 34 copies, one for each 20-bit slice of the beat, so that a select register drives 20 multiplexer gates. A second assertion checks that every copy equals ``read_q``. The stall rises when the entries held, the beat arriving and the beat being issued would fill all three entries. One beat then leaves every cycle while ``m_axis_tready`` is high, and no beat is lost when it falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+     - Reached by ``m_axis_tready``
+   * - ``g_entry[0..2].entry_q``
+     - 3 x 680
+     - gated by the write pointer and the issued flag
+     - no
+   * - ``g_slice[0..33].select_q``
+     - 34 x 3
+     - core_clk
+     - yes
+   * - ``read_q``, ``full_q``
+     - 3 + 3
+     - core_clk
+     - yes
+   * - ``stall_q``
+     - 1
+     - core_clk
+     - yes
+   * - ``write_q``, ``credit_return_q``
+     - 3 + 1
+     - core_clk
+     - no
+
+The credit return is registered and fires the cycle after a window's last beat is written into an entry, which is the cycle counted in the credit loop above. By then the beat's records have left the store row and its queue entry has been popped. Under back-pressure the credit can come back before the beat leaves the block. This is safe because the stall, not the credits, guards the output entries.
 
 Size
 ----
 
-The first synthesis gave 96,979 cells at 32 keys and 70,952 at 16 keys, and placement added about a third. ``SORT_WINDOW`` is 16, the size of the range that came nearest to the first estimate of 82,000 placed cells (runs r01 and r02).
+The figures in this section come from the RTL and flows of releases 1.0 and 1.1, at 1.35 GHz. The first synthesis gave 96,979 cells at 32 keys and 70,952 at 16 keys, and placement added about a third. ``SORT_WINDOW`` is 16, the size of the range that came nearest to the first estimate of 82,000 placed cells (runs r01 and r02).
 
-The block's own estimate now comes from the runs (``make size-estimate``, run r11, with the flow of release 1.0). At 16 keys synthesis gives 69,749 cells and placement 94,796. At 32 keys synthesis gives 101,954 and placement 136,791, on an outline drawn by the rule under Floorplan (303.4 x 189.5 um, a die 20% over the 47,813 um2 limit), where setup at placement is 7.3 ps short. The layout adds more cells with the clock tree, hold repair and routing. With the flow of release 1.1 (run r13) the estimate gives 87,784 placed cells at 16 keys and 126,081 at 32 keys, where setup at placement is met, and the block holds 97,681 cells after routing at 16 keys (runs r11 and r14). Both sizes stay under the locked ceiling of 164,000 cells.
+The block's own estimate now comes from the runs (``make size-estimate``, run r11, with the flow of release 1.0). At 16 keys synthesis gives 69,749 cells and placement 94,796. At 32 keys synthesis gives 101,954 and placement 136,791, on an outline drawn by the rule under Floorplan (303.4 x 189.5 um, a die 20% over the 47,813 um2 limit), where setup at placement is 7.3 ps short. The layout adds more cells with the clock tree, hold repair and routing. With the flow of release 1.1 (run r13) the estimate gives 87,784 placed cells at 16 keys and 126,081 at 32 keys, where setup at placement is met, and the layout of release 1.1 held 97,681 cells after routing at 16 keys (runs r11 and r14). Both sizes stay under the locked ceiling of 164,000 cells.
 
 Clocks and resets
 -----------------
 
-``core_clk`` (740.7 ps) reaches every datapath register and all 24 macros. ``hclk`` (2.5 ns) reaches only the register file and its half of each crossing. The two clocks are asynchronous.
+``core_clk`` (740.7 ps at 1.35 GHz, 689.6 ps at 1450 MHz) reaches every datapath register and all 24 macros. ``hclk`` (2.5 ns) reaches only the register file and its half of each crossing. The two clocks are asynchronous.
 
 - Configuration crosses from hclk to core_clk as held data qualified by a request level, synchronized by three core_clk stages and acknowledged through two hclk stages. Status counters cross the other way as snapshots, requested continuously by the hclk side.
 - Held crossing data has no reset. A reset of one side clears only its handshake flops, so the other side sees either no request or a request for data that is still stable.
 - ``core_rst_n`` is asserted asynchronously through the reset synchronizer and released after three core_clk edges. It gates ``s_axis_tready`` at once. ``hresetn`` is a synchronous reset of the hclk domain, timed under the AHB budget, with no synchronizer, so the register file leaves reset on the same hclk edge as the bus.
 - Every flop except the reset synchronizer has a synchronous reset or none, because ASAP7's scan flops have no asynchronous reset.
 
-The minimum reset lengths follow from the crossings. A core reset must be seen by the two hclk synchronizer stages of the core-ready level, which needs a low pulse of at least two hclk periods plus one for sampling. The synchronizer stretches the pulse by three core cycles, and 16 core cycles (11.9 ns) cover 7.5 ns with margin. An hclk reset must outlast a capture already started in the core, which takes three synchronizer stages and one capture cycle (3.0 ns). Four hclk cycles (10 ns) cover it.
+The minimum reset lengths follow from the crossings. A core reset must be seen by the two hclk synchronizer stages of the core-ready level, which needs a low pulse of at least two hclk periods plus one for sampling. The synchronizer stretches the pulse by three core cycles, and 16 core cycles (11.9 ns at 1.35 GHz, 11.0 ns at 1450 MHz) cover 7.5 ns with margin. An hclk reset must outlast a capture already started in the core, which takes three synchronizer stages and one capture cycle (3.0 ns at 1.35 GHz, 2.8 ns at 1450 MHz). Four hclk cycles (10 ns) cover it at both grades.
 
 Floorplan
 ---------
@@ -193,15 +262,15 @@ The outline is computed from the synthesized netlist until RTL freeze: the core 
 - The core is too short for two rows of 84 um buffer macros, so the eight sit in one row along the south edge, 16 um in from the west edge so that the input register keeps a column of its own. Each pair holds one slot pair of both halves (A\ *k* mirrored beside B\ *k*), and both macros' pins face the shared channel, which carries that slot pair's row data.
 - The 16 degree macros sit along the north edge in pairs by bank, pins facing a 7 um channel, so each bank's update and lookup logic lies under its own pair.
 - Every macro is placed by a script that finds it by master and wrapper name. Rows stop 1 um short of every macro.
-- Pins are placed by query. The pair stream enters on the west edge and leaves on the east edge on M4 and M5, so that M6 and M7 stay free for the clock trunk. ``s_axis_tlast`` and ``s_axis_tready`` sit side by side in the middle of the west edge, since one gate joins them within 115 ps. The register bus is in the east third of the north edge, the test and reset pins in the middle, and ``core_clk`` at the centre.
+- Pins are placed by query. The pair stream enters on the west edge and leaves on the east edge on M4 and M5, so that M6 and M7 stay free for the clock trunk. ``s_axis_tlast`` and ``s_axis_tready`` sit side by side in the middle of the west edge, since the one gate that joins them has the smallest budget in the block (see Automotive set-up and constraints). The layout fixes that gate beside the two pins before global placement. The register bus is in the east third of the north edge, the test and reset pins in the middle, and ``core_clk`` at the centre.
 - Placement aims at 55% density so that the sorter in the east third does not crowd (DR8). The densest 30 um region reached 63% in run D, which the floorplan check reports.
 
 Power grid
 ----------
 
-M1 and M2 rails follow the rows. M5, M6 and M7 straps at 10.8 um carry the current up to an M8 and M9 mesh of 1.6 um straps at 10.8 um, and the supply pins are the M9 straps. The tile buffer macros get one M5 strap a net every 5.4 um over their M4 rails, joined to the M6 straps that run on over them, so that signals can still cross the south half on M6 and M7. The degree macros along the north edge, which draw the most current of any cell (about 7.4 mW each in the workload), get a denser grid of their own: M5 every 1.08 um, M6 and M7 every 2.16 um, joined to M8. Macro grids keep 0.3 um clear above and below each macro, so that the core straps still reach the row beside it. Vias between M6 and M7 and above use the cut pitches that the kit's spacing rules need.
+M1 and M2 rails follow the rows. M5, M6 and M7 straps at 10.8 um carry the current up to an M8 and M9 mesh of 1.6 um straps at 10.8 um, and the supply pins are the M9 straps. The tile buffer macros get one M5 strap a net every 5.4 um over their M4 rails, joined to the M6 straps that run on over them, so that signals can still cross the south half on M6 and M7. The degree macros along the north edge, which draw the most current of any cell (about 7.4 mW each in the workload at 1.35 GHz), get a denser grid of their own: M5 every 1.08 um, M6 and M7 every 2.16 um, joined to M8. Macro grids keep 0.3 um clear above and below each macro, so that the core straps still reach the row beside it. Vias between M6 and M7 and above use the cut pitches that the kit's spacing rules need.
 
-The drop limit is 2.5% of the supply on each rail. This block is one flat level, so it takes the whole limit, measured from its M9 pins. The accelerator's own grid above the pins is budgeted at the next level, where the drops add. The plan took the macros at 8 x 5 + 16 x 1.5 = 64 mW at full rate. Their Liberty views give 212.6 mW of the 279.1 mW that the workload draws (run so2), most of it in the sixteen degree macros on the north edge, which is why those carry the dense macro grid. The mesh above carries the rest of the current to every strap.
+The drop limit is 2.5% of the supply on each rail. This block is one flat level, so it takes the whole limit, measured from its M9 pins. The accelerator's own grid above the pins is budgeted at the next level, where the drops add. The plan took the macros at 5.0 mW for each buffer macro and 1.5 mW for each degree macro at full rate and 1.35 GHz, 8 x 5.0 + 16 x 1.5 = 64 mW in all. Their power scales with the clock, so at 1450 MHz they take 5.38 and 1.62 mW, 8 x 5.38 + 16 x 1.62 = 69.0 mW in all. At 1.35 GHz their Liberty views give 212.6 mW of the 279.1 mW that the workload draws (run so2), most of it in the sixteen degree macros on the north edge, which is why those carry the dense macro grid. The mesh above carries the rest of the current to every strap.
 
 Automotive set-up and constraints
 ---------------------------------
@@ -230,9 +299,40 @@ The set-up is made by a script from the installed kit into the build folder and 
 
 The SRAMs have typical views only, so they get 10% both ways with the aging on top. Their setup checks get the 7% aging at SS, and their hold checks are never scaled below the Liberty's 50 ps (DR7).
 
-Port budgets count from the mean clock arrival at the registers. With 25 ps of setup uncertainty, a west input leaves 415.7 ps for the input register, and an east output 345.7 ps for the output register's clock-to-output and wire. ``m_axis_tready`` drives the output register's load enable directly, with 370.7 ps less setup for its enable tree along the east column. The ``s_axis_tlast`` to ``s_axis_tready`` gate is the tightest: 740.7 - 300 - 300 - 25 = 115.7 ps for two port buffers and one gate. The AHB ports have 1.0 ns each way of the 2.5 ns hclk period. Transitions are limited to 90 ps on data and 50 ps on clock paths, in the SDC and in the flow's repair.
+Port budgets count from the mean clock arrival at the registers. The west stream has 300 ps outside the block each way and the east stream 370 ps, and 25 ps of setup uncertainty is taken off every path. The rest of the period is the block's own.
 
-Crossings between the two clocks are bounded by one core_clk period with ``set_max_delay -ignore_clock_latency`` and have no hold check. ``core_rst_n`` is asynchronous and bounded the same way. There is no multicycle path and no false path inside one clock.
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - 1.35 GHz (740.7 ps)
+     - 1450 MHz (689.6 ps)
+     - Covers
+   * - west input
+     - period - 300 - 25
+     - 415.7 ps
+     - 364.6 ps
+     - input register
+   * - east output
+     - period - 370 - 25
+     - 345.7 ps
+     - 294.6 ps
+     - output entry's clock-to-output, multiplexer and wire
+   * - ``m_axis_tready``
+     - period - 370 - 25
+     - 345.7 ps
+     - 294.6 ps
+     - read pointer copies, full flags and stall
+   * - ``s_axis_tlast`` to ``s_axis_tready``
+     - period - 300 - 300 - 25
+     - 115.7 ps
+     - 64.6 ps
+     - two port buffers and one gate
+
+The ``s_axis_tready`` gate is the tightest path. It is a kit cell (OAI21x1 in SLVT) behind the wrapper ``rbp_ready_gate``, because synthesis would otherwise fold the reset term into it, and it is placed beside the two pins. The AHB ports have 1.0 ns each way of the 2.5 ns hclk period. Transitions are limited to 90 ps on data and 50 ps on clock paths, in the SDC and in the flow's repair.
+
+Crossings between the two clocks are bounded by one core_clk period of the grade with ``set_max_delay -ignore_clock_latency`` and have no hold check. ``core_rst_n`` is asynchronous and bounded the same way. The functional constraints read the period from ``CORE_CLK_PERIOD``, which each grade's configuration sets, and they stop when it is missing. There is no multicycle path and no false path inside one clock.
 
 Test
 ----
