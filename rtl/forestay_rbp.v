@@ -45,7 +45,7 @@ module forestay_rbp #(
 
     // PIPELINE STAGES
     // Cycles from the edge that accepts a tile's last beat to its first beat
-    // in the output register, without back-pressure. The units check that
+    // in an output entry, without back-pressure. The units check that
     // their own stages match.
     localparam integer WINDOW_ROWS = SORT_WINDOW / 8;
     localparam integer SORT_ORDER = (SORT_WINDOW == 32) ? 5 : 4;
@@ -64,13 +64,13 @@ module forestay_rbp #(
 
     // LAST-BEAT HOLD THRESHOLD
     // The east side accepts the first beat one edge after it enters the
-    // output register, hence the 1.
+    // output entry, hence the 1.
     localparam integer LATENCY_BOUND = 48;
     localparam integer HOLD_ROWS = LATENCY_BOUND - 1 - PIPELINE_CYCLES;
 
     // WINDOW CREDITS
     // A credit is out from the cycle in which readout tests it to the cycle
-    // after its window's last beat enters the output register. One window
+    // after its window's last beat is written into an output entry. One window
     // every WINDOW_ROWS cycles needs the loop's worth of credits, and one
     // more is kept in reserve.
     localparam integer CREDIT_TEST_CYCLES = 1;

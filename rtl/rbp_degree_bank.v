@@ -180,7 +180,8 @@ module rbp_degree_bank (
     // The 64 word-valid flops take a local copy of the reset, so the core
     // reset tree ends here in one load.
     reg          valid_rst_n;
-    wire [63:0]  word_written = {63'd0, u3_valid} << u3_index[8:3];
+    // Selected by u3_valid so that an unknown index of an idle slot marks no word
+    wire [63:0]  word_written = u3_valid ? (64'd1 << u3_index[8:3]) : 64'd0;
 
     always @(posedge clk) begin
         valid_rst_n <= rst_n;
