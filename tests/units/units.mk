@@ -32,13 +32,11 @@ UNIT_FILES_credit-loop := tests/units/credit_loop_tb.sv
 UNIT_TOP_credit-loop-32 := credit_loop_32_tb
 UNIT_FILES_credit-loop-32 := tests/units/credit_loop_tb.sv
 
-# The block runs in two states from a random start, as it powers up. In four states
-# (UNIT_START_pingpong= on the command line) the first two tiles fail through pessimism alone,
-# because word_written in rbp_degree_bank shifts a zero by an unknown u3_index and so marks every
-# unwritten degree word unknown.
+# The first run is in four states from unknown flops, the second in two states from a random
+# start, as the block powers up.
 UNIT_TOP_pingpong := pingpong_tb
 UNIT_FILES_pingpong := model/rbp_reference_model.sv tests/pingpong/pingpong_tb.sv
-UNIT_START_pingpong := forestay_rbp
+UNIT_START_pingpong :=
 UNIT_SEED_pingpong := 1
 UNIT_TOP_pingpong-2 := pingpong_tb
 UNIT_FILES_pingpong-2 := $(UNIT_FILES_pingpong)
