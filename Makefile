@@ -36,7 +36,7 @@ all: final
 # netlist with the RTL, the early sign-off of both grades on the placed DEF and the floorplan check.
 # Every step runs even after a failure, and the last line counts them.
 CI_OUT := build/signoff/ci
-CI_STEPS := ci-function ci-function-1450 unit-tests fill equiv equiv-bad early early-1450 \
+CI_STEPS := ci-function ci-function-1450 unit-tests unit-tests-bad fill equiv equiv-bad early early-1450 \
 	floorplan-check floorplan-check-bad
 
 ci:
