@@ -48,26 +48,31 @@ if {!$placed} { puts "global_place: no free site for u_ready_gate"; exit 1 }
 lassign [$gate getLocation] gate_x gate_y
 puts [format "global_place: u_ready_gate fixed at %.3f %.3f" [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
 
-# OUTPUT STAGE REGION
-# The east output stage drives m_axis_* within the 370 ps budget, and left free the placer drew a
-# tenth of its registers 170 um west towards the window store rows that feed them (run t1: -88 ps at
-# global route on m_axis_tdata). Its cells are held to a band along the east edge, which other cells
-# may share.
-set east_band 20.0
-set core_box [$block getCoreArea]
-set band_left [expr {[$core_box xMax] - int($east_band * $dbu)}]
-set region [odb::dbRegion_create $block output_stage]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $band_left [$core_box yMin] [$core_box xMax] [$core_box yMax]
-set group [odb::dbGroup_create $region output_stage]
-set members 0
-foreach inst [$block getInsts] {
-    if {![string match u_sorter.u_formatter.* [$inst getName]]} continue
-    $group addInst $inst
-    incr members
+# PORT REGISTER REGIONS
+# Registers that a port budget binds are held to a band along their edge, which other cells may
+# share. Left free, the placer drew them towards the logic that they feed or that feeds them:
+# a tenth of the output register up to 170 um west (run t1: m_axis_tdata -88 ps at global route).
+proc hold_to_band {name pattern x_min x_max} {
+    global block dbu
+    set core [$block getCoreArea]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x_min [$core yMin] $x_max [$core yMax]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        $group addInst $inst
+        incr members
+    }
+    if {$members == 0} { puts "global_place: no cells match $pattern for region $name"; exit 1 }
+    puts [format "global_place: region %s holds %d cells between x = %.1f and %.1f um" $name $members \
+        [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}]]
 }
-if {$members == 0} { puts "global_place: no cells of u_sorter.u_formatter for the output stage region"; exit 1 }
-puts [format "global_place: %d output stage cells held east of x = %.1f um" $members [expr {double($band_left) / $dbu}]]
+set core_box [$block getCoreArea]
+set east_band 20.0
+hold_to_band output_stage u_sorter.u_formatter.* \
+    [expr {[$core_box xMax] - int($east_band * $dbu)}] [$core_box xMax]
 
 # GLOBAL PLACEMENT
 # This first placement only orders the scan chains, so it is not timing driven.

@@ -32,6 +32,36 @@ foreach port [$block getBTerms] {
 }
 puts "place: $unread buffers on unread inputs removed"
 
+# LAST-BEAT PORT
+# s_axis_tlast reaches s_axis_tready through its port buffer and the ready gate, inside 64.6 ps at
+# SS, so that buffer drives the gate alone. A second buffer on the port takes the ingest's loads.
+set tlast_net [[$block findBTerm s_axis_tlast] getNet]
+set gate_pin [[$block findInst u_ready_gate.u_cell] findITerm A1]
+set port_buffer ""
+foreach iterm [$tlast_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set port_buffer [$iterm getInst]
+    }
+}
+if {$port_buffer eq ""} { puts "place: no port buffer on s_axis_tlast"; exit 1 }
+set buffered_net [[$port_buffer findITerm Y] getNet]
+set ingest_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] tlast_ingest_buffer]
+set ingest_net [odb::dbNet_create $block tlast_ingest]
+[$ingest_buffer findITerm A] connect $tlast_net
+[$ingest_buffer findITerm Y] connect $ingest_net
+set moved 0
+foreach iterm [$buffered_net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $gate_pin} continue
+    $iterm disconnect
+    $iterm connect $ingest_net
+    incr moved
+}
+lassign [$port_buffer getLocation] buffer_x buffer_y
+$ingest_buffer setLocation $buffer_x $buffer_y
+$ingest_buffer setPlacementStatus PLACED
+global_connect
+puts "place: s_axis_tlast buffer [$port_buffer getName] drives the ready gate alone, $moved loads on tlast_ingest_buffer"
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 
