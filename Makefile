@@ -114,7 +114,7 @@ define layout_stage
 endef
 
 floorplan: synth
-	$(call layout_stage,floorplan,$(FLOW_DIR)/synth.v,$(SDC) views/release-1.2/$(DESIGN).lef)
+	$(call layout_stage,floorplan,$(FLOW_DIR)/synth.v,$(SDC))
 
 pdn: floorplan
 	$(call layout_stage,pdn,$(FLOW_DIR)/floorplan.odb)

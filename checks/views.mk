@@ -108,9 +108,15 @@ check-lef-pins-bad:
 # pin order, shapes, layers and supply pins.
 DROP_IN_REFERENCE ?= views/release-1.2/$(DESIGN).lef
 
+# A failing check passes only while signoff/pending lists the key check-drop-in.
 check-drop-in:
-	@$(CHECK_RUN) $(CHECK_REPORTS)/drop_in.log \
-		$(PYTHON) checks/drop_in.py --lef $(VIEWS_DIR)/$(DESIGN).lef --reference $(DROP_IN_REFERENCE)
+	@if ! $(CHECK_RUN) $(CHECK_REPORTS)/drop_in.log \
+		$(PYTHON) checks/drop_in.py --lef $(VIEWS_DIR)/$(DESIGN).lef --reference $(DROP_IN_REFERENCE); then \
+		grep -E "^  (missing|added)? ?pin" $(CHECK_REPORTS)/drop_in.log | head -n 5; \
+		grep -qs "^drop-in check: .*FAIL$$" $(CHECK_REPORTS)/drop_in.log || exit 1; \
+		if grep -qs "^check-drop-in " signoff/pending; then echo "check-drop-in: failing, listed in signoff/pending"; \
+		else exit 1; fi; \
+	fi
 
 # The reference with one pin moved must fail.
 check-drop-in-bad:

@@ -152,47 +152,36 @@ proc port_names {pattern} {
     return $names
 }
 
-# PINS OF RELEASE 1.2
-# The block drops into the accelerator top in place of release 1.2, so every signal pin takes the
-# layer and shape of release 1.2's abstract. That abstract placed core_clk in the middle of the north
-# edge, s_axis_tlast and s_axis_tready side by side in the middle band of the west edge (the ready
-# gate sits beside them), the streams along the west and east edges, and the register file and test
-# pins along the north edge.
-set pin_abstract [file join $::env(PROJECT_ROOT) views release-1.2 $design.lef]
-set channel [open $pin_abstract r]
-set pin ""
-set layer ""
-set pin_shapes [dict create]
-foreach line [split [read $channel] \n] {
-    set words [regexp -all -inline {\S+} $line]
-    switch -- [lindex $words 0] {
-        PIN { set pin [lindex $words 1]; set layer "" }
-        LAYER { set layer [lindex $words 1] }
-        RECT {
-            if {$pin ne "" && $layer ne "" && ![dict exists $pin_shapes $pin]} {
-                dict set pin_shapes $pin [list $layer {*}[lrange $words 1 4]]
-            }
-        }
-        END { if {[lindex $words 1] eq $pin} { set pin "" } }
-    }
-}
-close $channel
-set pins_placed 0
-foreach term [$block getBTerms] {
-    set name [$term getName]
-    if {[$term getSigType] in {POWER GROUND}} continue
-    if {![dict exists $pin_shapes $name]} {
-        puts "floorplan: pin $name is not in $pin_abstract"
-        exit 1
-    }
-    lassign [dict get $pin_shapes $name] layer x0 y0 x1 y1
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-    incr pins_placed
-}
-puts "floorplan: $pins_placed pins placed as in release 1.2's abstract"
 set west_pins [port_names s_axis_*]
 set east_pins [port_names m_axis_*]
+set register_pins [concat [port_names ahb_*] hclk hresetn]
+set test_pins [concat [port_names scan_*] test_mode core_rst_n]
+
+set die_top [expr {$die_height}]
+# Pins placed by hand sit on a track: M5 runs at 0.012 + k * 0.048 in x, M4 at 0.012 + k * 0.048 in y.
+# -location gives the centre of the shape, so each one stands half its length inside the die and
+# ends on the die edge.
+set pin_length 0.192
+set pin_inset [expr {$pin_length / 2}]
+set centre [expr {[snap [expr {$die_width / 2}] 0.048] + 0.012}]
+place_pin -pin_name core_clk -layer M5 -location [list $centre [expr {$die_top - $pin_inset}]] \
+    -pin_size [list 0.024 $pin_length]
+
+# s_axis_tlast gates s_axis_tready through one gate inside 140 ps, so both pins sit side by side
+# in the middle band of the west edge.
+set band [expr {[snap [expr {($buffer_top + $core_top - $degree_height) / 2}] 0.048] + 0.012}]
+place_pin -pin_name s_axis_tlast -layer M4 -location [list $pin_inset $band] -pin_size [list $pin_length 0.024]
+place_pin -pin_name s_axis_tready -layer M4 -location [list $pin_inset [expr {$band + 0.384}]] \
+    -pin_size [list $pin_length 0.024]
+set west_pins [lsearch -all -inline -not -regexp $west_pins {^s_axis_t(last|ready)$}]
+
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names $register_pins \
+    -region top:[expr {0.68 * $die_width}]-[expr {0.98 * $die_width}]
+set_io_pin_constraint -pin_names $test_pins \
+    -region top:[expr {0.30 * $die_width}]-[expr {0.66 * $die_width}]
+place_pins -hor_layers M4 -ver_layers M5
 
 # STREAM NETS
 # The streams stay below M6 so that the clock trunk has M6 and M7.

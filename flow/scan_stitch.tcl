@@ -62,6 +62,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set other [lsearch -all -inline -index 1 -exact $strip hclk]
     set half [expr {[llength $core] / 2}]
     set strip [concat [lrange $core 0 $half-1] $other [lrange $core $half end]]
+    # Nor may a synchronizer stage come right before a lockup latch, which would read it in mode
+    # func (run b2). It changes place with the nearest flop of its domain ahead of it.
+    for {set index 0} {$index < [llength $strip] - 1} {incr index} {
+        set flop [lindex $strip $index]
+        if {![lindex $flop 4] || [lindex $flop 1] eq [lindex $strip $index+1 1]} continue
+        for {set other_index [expr {$index - 1}]} {$other_index >= 0} {incr other_index -1} {
+            set other_flop [lindex $strip $other_index]
+            if {[lindex $other_flop 1] eq [lindex $flop 1] && ![lindex $other_flop 4]} break
+        }
+        if {$other_index < 0} continue
+        lset strip $index $other_flop
+        lset strip $other_index $flop
+    }
     # A chain must not end on a synchronizer stage, or the crossing check sees a second reader.
     set end [expr {[llength $strip] - 1}]
     for {set index $end} {$index >= 0} {incr index -1} {
