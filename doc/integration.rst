@@ -33,55 +33,61 @@ Latency and throughput in core cycles are those of release 1.2 in both grades (F
 Outline
 -------
 
-The outline is that of release 1.2. The die is 275.832 x 172.260 um in release 1.2's abstract (layout r14), with the core at 1.080, 0.540 to 274.752, 171.720 um, and the floorplan settings hold this outline. The block is 1.6 times as wide as it is high, long west to east.
+The outline is that of release 1.2, which the floorplan settings hold. The die is 275.832 x 172.260 um in the abstracts of both releases (layouts r14 and b11), with the core at 1.080, 0.540 to 274.752, 171.720 um. The block is 1.6 times as wide as it is high, long west to east.
 
 Pins
 ----
 
-Release 2.0 is a drop-in for release 1.2 in outline, supply pins, pin names, pin layers and pin edges. Of the 1,321 signal pins, 808 keep the layer and shape that they have in release 1.2's abstract, which is kept as ``views/release-1.2/forestay_rbp.lef``. These are every signal pin except ``s_axis_tdata[511:0]`` and ``s_axis_tvalid``.
+Release 2.0 is a drop-in for release 1.2 in outline, supply pins, pin names, pin order, pin layers and pin edges, but not in pin positions. ``core_clk``, ``s_axis_tlast`` and ``s_axis_tready`` are placed by hand where they were in release 1.2. Every other signal pin is placed by the pin placer for the new netlist, in the same edge regions as before. With release 1.2's positions kept, the entries of the input buffer could not be both near their pins and routed (runs b3 to b10 of the new base).
 
-The 513 west data and valid pins stay on the west edge on M4, but they are placed for the new netlist. With release 1.2's positions the entries of the input buffer could not be placed near their pins and still be routed (runs b3 and b6 to b8 of the new base). The top must therefore re-route the west stream between the neighbor-search unit and each copy of the block.
+In the layout of run b11, 1,291 of the 1,321 signal pins therefore lie elsewhere than in release 1.2's abstract (``views/release-1.2/forestay_rbp.lef``). The 30 that keep their place are the three hand-placed pins, ``scan_en``, ``scan_in[15:0]`` and nine other pins. The top must take every position from release 2.0's abstract and re-route the moved pins, which include both 512-bit streams, the register bus and the scan outputs. The drop-in check (``make check-drop-in``) compares the abstract with release 1.2's, and it fails on these 1,291 pins.
 
-The drop-in check (``make check-drop-in``) compares the abstract with release 1.2's, and it fails on these 513 pins. A failing drop-in check is therefore the expected result for release 2.0, and its report should show no difference on any other pin.
+West and east pins are on M4 and north pins on M5. They are 0.024 um wide and reach 0.084 um in from the edge, except the three hand-placed pins, which are 0.192 um long. The south edge has no pins. Positions other than those of the hand-placed pins move between layouts, so the abstract is the reference.
 
-West and east pins are on M4 and north pins on M5. They are 0.024 um wide and reach 0.084 um in from the edge. The south edge has no pins. ``core_clk``, ``s_axis_tlast`` and ``s_axis_tready`` are placed by hand and are 0.192 um long. The positions in the table are those of release 1.2's abstract (layout r14), which release 2.0 keeps for every pin except the west data and valid pins. The abstract of release 2.0 is the reference for those.
-
-.. list-table:: Pin map (in um from the south-west corner)
+.. list-table:: Pin map (pin edges in um from the south-west corner)
    :header-rows: 1
-   :widths: 10 40 12 38
+   :widths: 8 34 8 25 25
 
    * - Edge
      - Pins
      - Layer
-     - Place
+     - Release 2.0 (layout b11)
+     - Release 1.2 (layout r14)
    * - west
      - ``s_axis_tdata[511:0]``, ``s_axis_tvalid``
      - M4
-     - on the west edge, placed for the release 2.0 netlist (see the abstract)
+     - 54.432 to 121.560 above the south edge
+     - 52.224 to 114.072
    * - west
      - ``s_axis_tlast``, ``s_axis_tready``
      - M4
-     - side by side, 0.384 apart, at 115.260 and 115.644 (r14)
+     - side by side at 115.260 and 115.644 (centres), midway between the tile buffer row and the degree row
+     - the same
    * - east
      - ``m_axis_tdata[511:0]``, ``m_axis_tuser[166:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
      - M4
-     - 14.688 to 125.400 above the south edge (r14)
+     - 12.960 to 133.560 above the south edge
+     - 14.688 to 125.400
    * - north
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``, ``core_rst_n``
      - M5
-     - 82.752 to 182.040 from the west edge (r14)
+     - 82.752 to 182.040 from the west edge (0.30 to 0.66 of the width)
+     - the same span
    * - north
      - ``core_clk``
      - M5
-     - at the centre, 137.964 (r14)
+     - at the centre, 137.964
+     - the same
    * - north
      - ``ahb_*``, ``hclk``, ``hresetn``
      - M5
-     - 187.584 to 270.264 from the west edge (r14)
+     - 187.584 to 270.264 from the west edge (0.68 to 0.98 of the width)
+     - the same span
    * - M9
      - ``VDD``, ``VSS``
      - M9
      - straps over the whole core (see Supply)
+     - the same
 
 Placing the four copies
 -----------------------
@@ -89,8 +95,7 @@ Placing the four copies
 Each copy sits between the neighbor-search unit of its cluster on its west side and the gather-GEMM-scatter engine of the same cluster on its east side, so that both 512-bit streams stay short. We ask for these rules:
 
 - Place each copy in R0, since the abstract declares no symmetry. MY and R180 would also swap the west and east edges.
-- The gather-GEMM-scatter engine's stream pins should face the block's east span at the same heights and in the same order, as for release 1.2, so that the M4 wires run straight across.
-- The neighbor-search unit's data and valid pins should face the block's west data pins as release 2.0's abstract places them. They no longer match release 1.2's, so this wiring is new.
+- The neighbors' stream pins should face the block's spans at the heights and in the order of release 2.0's abstract, so that the M4 wires run straight across. Both spans differ from release 1.2's, so this wiring is new.
 - ``s_axis_tlast`` and ``s_axis_tready`` form the one combinational path through the block (see Clocks and budgets). The neighbor-search unit's register for ``s_axis_tlast`` and its capture register for ``s_axis_tready`` should sit nearest those two pins, which are where they were in release 1.2.
 - Place the copies so that the block's M9 straps fall on the top's M9 grid (see Supply).
 
@@ -102,7 +107,7 @@ The abstract blocks M1 to M8 over the whole die, so no top wire passes through t
 Supply
 ------
 
-The supply pins are the block's M9 straps, 1.6 um wide and running over the core height. Each net has one strap every 10.8 um. In release 1.2's abstract (r14) the 26 VSS straps start at x = 2.28 um and the 25 VDD straps at x = 4.88 um (left edges), 2.6 um east of each VSS strap, and release 2.0 keeps them. M8 and M9 carry only the power grid inside the block.
+The supply pins are the block's M9 straps, 1.6 um wide and running over the core height. Each net has one strap every 10.8 um. The 26 VSS straps start at x = 2.28 um and the 25 VDD straps at x = 4.88 um (left edges), 2.6 um east of each VSS strap. The straps are the same in the abstracts of both releases (layouts r14 and b11). M8 and M9 carry only the power grid inside the block.
 
 The top lands its grid on each strap, either with M9 straps of its grid on the same pitch and offsets, which merge with them, or with vias from the layer above. A copy's x position must then keep the block's straps on the top's 10.8 um grid. Sign-off computes the static drop with all straps held at the supply, so a strap left unfed raises the drop inside the block.
 
@@ -225,7 +230,7 @@ Three checks hold the views to the layout and to release 1.2:
 
 - ``make check-model-timing`` puts each timing model into a one-instance wrapper and times it against the flat routed block at the same corner, per port group for setup and hold and for the east and west clock-to-output. A model may read at most 2 ps more optimistic and 8 ps more pessimistic than the flat block.
 - ``make check-lef-pins`` compares the abstract's size, pins, supply straps and blockages with the final DEF.
-- ``make check-drop-in`` compares the abstract's size, pins, pin order, shapes, layers and supply pins with release 1.2's abstract. It fails on the 513 west data and valid pins (see Pins).
+- ``make check-drop-in`` compares the abstract's size, pins, pin order, shapes, layers and supply pins with release 1.2's abstract. It fails on the 1,291 pins that moved (see Pins).
 
 The hand-over reports (Timing, Transition, Clocks, Power, Scan chains, and DRC and LVS) are generated from each whole sign-off run by ``make handover-reports RUN=id``. Each names the sign-off run and the layout that it describes.
 
