@@ -161,7 +161,7 @@ check-transition-bad: check-layout-input
 # Stand-in while the sign-off deck's M4.S.2 markers stay open: each must lie between a signal pin
 # and its own supply rail inside the kit's abstract of fakeram_256x128. It reads the markers of the
 # last whole sign-off run, so it runs after one, on the layout that the run took.
-SIGNOFF_DRC ?= build/signoff/forestay_rbp/drc/violations.txt
+SIGNOFF_DRC ?= build/signoff/forestay_rbp_1450/drc/violations.txt
 MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 check-macro-pin-spacing:

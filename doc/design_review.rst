@@ -238,6 +238,71 @@ Release 1.1 (commit 8b4a5ed, layout r14) was rebuilt from a clean checkout with 
      - ``make reset-bound`` times the bound one way on any layout and says how, and fails on a late arrival in its bad case
      - ``make reset-bound`` on r14 and on the ECO'd layout (integration notes)
 
+Review of the speed grade plan
+------------------------------
+
+The plan for release 2.0 (a new base with the function of release 1.2, closed at a ``core_clk`` period of 689.6 ps and signed off at 740.7 and 689.6 ps on one layout) and release 1.2 itself were read against the requirements, the plan's latency table and credit loop, and the RTL of the formatter and the top, before the new base was built. The ids below belong to this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A register on the tile-buffer read data moves tile N's last degree lookup onto the cycle of tile N+2's first update, which wins the bank's one read port and clears the word-valid flops, so the last row's lookups read cleared words
+     - serious
+     - A stage between the tile-buffer read and the lookup must delay the updates by the same cycle, with one more forwarding stage and a longer recent-write window in the free test, or go after the lookup. The same holds before the row write. No such stage was added
+     - ``make unit-pingpong``: ten back-to-back full tiles whose last rows and the next-but-one tile's first rows share degree words, against the reference model, with 256 cycles a tile and the latency checked, in four states and in two; its bad case fails at tile 2
+   * - S2
+     - Stages before and after the fill lengthen the credit loop beyond what the store and the 4-bit credit counter hold (265.8 cycles a tile, or a counter that wraps)
+     - serious
+     - Every stage from the credit test to the credit return counts in the loop. The store holds 2 x (ceil(loop / 2) + 1) rows, the queue matches, and the counter width, G and the stage counts derive from one set of constants in the top. Synthesis stops on a mismatch or G below 3
+     - ``test=workload`` at 256 cycles a tile, the credit assertion in every bench run, and ``make unit-credit-loop`` (16 and 32 keys), with bad cases of a late, slow, doubled and stuck credit
+   * - S3
+     - One register on ``m_axis_tready`` halves the throughput, and the released skid structure lets the port reach 681 load enables (-31.6 ps at 689.6 ps)
+     - serious
+     - Three clock-gated output entries behind a multiplexer with a registered select. ``m_axis_tready`` reaches only the select copies, full flags and stall
+     - ``test=backpressure`` against the model and ``test=workload``, ``make unit-formatter`` under random, long and single-cycle stalls, and the SS slack of every ``m_axis_tready`` endpoint in the flow and in sign-off (``runs/t1_trial_689.rst``)
+   * - S4
+     - A stage after the fill costs some 768 scan flops, 276 um2 and about 1.4 mW, so the budgets allow only a handful
+     - moderate
+     - Each fix is costed in flops, cells and power in the endpoint table before it is made, and stages go only where failing paths are
+     - The endpoint table of ``runs/t1_trial_689.rst`` and the figures of each run there
+   * - S5
+     - The 1.35 GHz and 1450 MHz goals judged one layout differently, and the 1450 column had no area goal
+     - moderate
+     - Both configurations carry release 1.1's goals on cells and area and the grade's budgets. Power is judged at each configuration's clock: 64.0 and 67.0 mW at 1.35 GHz, 68.7 and 72.0 mW at 1450 MHz
+     - Both whole sign-off runs on the same final DEF
+   * - V6
+     - f5da438, named as release 1.2, did not run every step of its ``make signoff`` from a clean checkout
+     - moderate
+     - A release commit is one whose ``make signoff`` runs every step from a clean checkout. Release 1.2 is 2d65d3c
+     - The README's release table, which gives the clean-checkout run of 2d65d3c
+   * - V7
+     - The picture of release 1.2 was drawn from run eco1-G while its caption named eco1-H
+     - minor
+     - The picture is drawn again from eco1-H, and each picture names the run that drew it
+     - ``doc/layout_eco.png`` (209 added cells, eco1-H) and the release notes of 1.2
+   * - V8
+     - The plan had ``m_axis_tready`` feed only a register, the RTL let it reach 681 enables, and no review row recorded the change
+     - moderate
+     - Covered by S3
+     - As S3
+   * - V9
+     - CI took 58 min 40 s from an empty folder and 40 min 7 s warm, against an aim of 30 minutes
+     - moderate
+     - The ECO's edit and route, 21 min of the warm run, leave CI with the ECO. The warm run reuses every layout stage whose inputs did not change
+     - CI times of release 2.0 in the README
+   * - V10
+     - ``u_ready_gate`` instantiated a kit cell in the top-level RTL
+     - minor
+     - The gate is behind the wrapper ``rbp_ready_gate``, as the SRAMs, clock gates and synchronizers are
+     - ``rtl/rbp_ready_gate.v``, and the equivalence of the final netlist with the RTL
+
 Results
 -------
 
@@ -263,5 +328,18 @@ Results
 - E5: ``signoff/forestay_rbp_eco1.toml`` carries the three goals of release 1.1 unchanged, and ``signoff/pending`` lists them with the ECO's figures. so10 reads them open at 97,890 cells, 17,502.7 um2 and 65.02 mW.
 - V4: the README names each release by its commit (1.0: 1d7bb06, 1.1: 8b4a5ed, 1.2: f5da438) and gives the commands that rebuild it. The release notes of 1.1 no longer name a tag.
 - V5: ``make reset-bound`` reads 105.3 ps at ``u_config_crossing.u_request_sync.sync_stage[0]`` and 165.2 ps to ``s_axis_tready`` on r14, and the same on the ECO'd layout (``make eco-reset-bound``, eco1-H). Its bad case, a late arrival on ``core_rst_n``, fails. The integration notes give these figures.
+
+Speed grade plan (release 2.0):
+
+- S1: ``make unit-pingpong`` runs ten back-to-back full tiles whose last rows and the next-but-one tile's first rows share degree words, in four states from unknown flops and in two from a random start, against the reference model, at 256 cycles a tile and a worst latency of 24 cycles, and its bad case (the first update of a tile counting on the old tile's words) fails at tile 2. No stage was added between the tile-buffer read and the lookup or before the row write.
+- S2: the 12 bench runs of the locked testbench pass in so11 with 256 cycles a tile and the credit assertion in every run. ``make unit-credit-loop`` measures a 24-cycle loop at 16 keys and 33 at 32 keys, equal to the derived loop, and its four bad cases fail.
+- S3: ``make unit-formatter`` passes under random, long and single-cycle stalls at 16 and 32 keys, and its bad cases fail. In the trial the ``m_axis_tready`` endpoints went from 563 failing at -57.5 ps after the tree (run t1) to 34 at -15.8 ps (b1), which repair at global route closed. In so11 no ``m_axis_tready`` path is among the worst at SS (``runs/t1_trial_689.rst``).
+- S4: the endpoint table of ``runs/t1_trial_689.rst`` gives each cause with its cost before the fix and its figure after.
+- S5: both configurations carry the goals and budgets on cells, area and power. so11 and so12 read the same final DEF (sha256 f2995459d8da).
+- V6: the README names 2d65d3c as release 1.2 with its clean-checkout run. Release 2.0's own ``make signoff`` from a clean checkout was not run in this release's work.
+- V7: ``doc/layout_eco.png`` is drawn again from eco1-H and shows 209 added cells.
+- V8: as S3.
+- V9: the ECO's steps left CI. CI's time for release 2.0 was not measured in this release's work; the README gives the times of its parts.
+- V10: ``rtl/rbp_ready_gate.v`` holds the kit cell, and the equivalence check of so11 passes on the final netlist.
 
 Not covered by either review: the clock tree and its trunk layers, the power grid in detail, scan stitching and the crossing structure after layout. These are covered by the first full layout and its sign-off run.

@@ -57,3 +57,25 @@ eco1-F,uncommitted,eco_route,16,69837,97868,-0.5,-0.001,7.5,,0,46847,eco1_layout
 eco1-G,020a249,eco_route,16,69837,97884,3.9,0.0,7.5,,0,46847,eco1_layout.rst,203,899,34.9,9.5
 eco1-H,8ee766d,eco_route,16,69837,97890,3.9,0.0,7.5,,0,46847,eco1_layout.rst,209,677,34.9,8.1
 so10,f5da438,signoff,16,69813,97890,15.8,0.0,7.2,,0,46847,so10_signoff.rst,209,628,,
+t0,uncommitted,placement,16,70216,87755,-32.2,-1.7798,19.9,,,46847,t1_trial_689.rst,,,,
+t1,64cf1fa,placement,16,68739,87506,-9.5,-0.061,24.6,,,46847,t1_trial_689.rst,,,,
+t1,64cf1fa,cts,16,68739,94965,-59.2,-13.6301,8.0,,,46847,t1_trial_689.rst,,,,
+t1,64cf1fa,global_route,16,68739,97089,-87.2,-16.9145,8.0,1,,46847,t1_trial_689.rst,,,,
+t1,64cf1fa,detail_route,16,68739,,-60.8,,,,0,46847,t1_trial_689.rst,,,,
+t2,uncommitted,detail_route,16,,98665,-52.9,-0.8088,7.7,15,0,46847,t1_trial_689.rst,,,,
+b1,fd95265,placement,16,68689,87492,4.1,0.0,25.0,,,46847,t1_trial_689.rst,,,,
+b1,fd95265,cts,16,68689,94849,-52.9,-0.3755,8.0,,,46847,t1_trial_689.rst,,,,
+b1,fd95265,detail_route,16,68689,97560,-54.2,-0.0542,7.1,,0,46847,t1_trial_689.rst,,,,
+b2-A,uncommitted,placement,16,68689,91261,-84.0,-0.084,24.6,,,46847,t1_trial_689.rst,,,,
+b2,1d09efa,placement,16,68689,86149,-18.1,-0.0308,25.7,,,46847,t1_trial_689.rst,,,,
+b2,1d09efa,detail_route,16,68689,98623,-41.0,-0.041,7.0,2,0,46847,t1_trial_689.rst,,,,
+b3,7bd0702,global_route,16,68689,97170,-154.5,-3.3627,8.0,1,,46847,t1_trial_689.rst,,,,
+b4,uncommitted,placement,16,68689,88886,-81.4,-0.0814,25.5,,,46847,t1_trial_689.rst,,,,
+b6,uncommitted,cts,16,68689,97265,-49.4,-0.0578,7.7,,,46847,t1_trial_689.rst,,,,
+b7,uncommitted,placement,16,68689,88562,3.6,0.0,15.8,,,46847,t1_trial_689.rst,,,,
+b8,uncommitted,global_route,16,68689,100522,-263.6,-20.3508,-6.3,,,46847,t1_trial_689.rst,,,,
+b10,uncommitted,global_route,16,68689,95924,-71.9,-1.5017,8.1,,,46847,t1_trial_689.rst,,,,
+b11,a7ec3a2,placement,16,68689,87261,3.5,0.0,24.4,,,46847,t1_trial_689.rst,,,,
+b11,a7ec3a2,cts,16,68689,94963,-54.0,-0.1177,7.8,,,46847,t1_trial_689.rst,,,,
+b11,a7ec3a2,global_route,16,68689,97379,-54.5,-0.0545,6.1,1,,46847,t1_trial_689.rst,,,,
+b11,a7ec3a2,detail_route,16,68689,97623,-52.5,-0.0525,6.9,1,0,46847,t1_trial_689.rst,,,,
