@@ -152,5 +152,4 @@ max = 18700
 
 [[goal]]
 figure = "standard_cell_power_mw"
-value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max = 72.0
