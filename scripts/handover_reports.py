@@ -75,12 +75,12 @@ class Layouts:
 
     def judge(self, report, digest, how):
         if digest == self.signed:
-            return Layout("the signed-off layout", True)
+            return Layout("the layout of the sign-off run", True)
         what = f"layout {digest}" if digest else "an unknown layout"
         if not self.allow_other:
-            raise InputError(f"{report} {how}: {what}, not the signed-off layout {self.signed}"
+            raise InputError(f"{report} {how}: {what}, not the layout of the sign-off run {self.signed}"
                              " (rerun the check, or pass --other-layouts to report it as such)")
-        return Layout(f"**{what}, not the signed-off layout**", False)
+        return Layout(f"**{what}, not the layout of the sign-off run**", False)
 
 
 class Layout:
