@@ -5,6 +5,8 @@ The accelerator carries four Forestay-RBP blocks, one for each sparse-convolutio
 
 These notes describe release 2.0. It is a new base with the function of release 1.2, built in two speed grades on one layout, and that layout is closed at 689.6 ps. Every figure below names the run that made it. Figures of release 1.2's layout (r14 and its ECO run eco1-H) appear only where the text says that they describe release 1.2.
 
+The layout of release 2.0 is that of run b11. Sign-off run so11 signs it off at 1450 MHz. Its timing, clock, power and IR-drop checks pass, and its verdict is FAIL on the DRC check (86 M4 spacing markers) and on the area and power goals.
+
 Speed grades
 ------------
 
@@ -28,7 +30,7 @@ Both grades use the same RTL, layout, abstract, netlist, parasitics and timing m
 
 ``hclk`` is 2.5 ns in both grades, and shift mode uses ``forestay_rbp.shift.sdc`` in both.
 
-Latency and throughput in core cycles are those of release 1.2 in both grades (Forestay-RBP interface, Throughput and latency). A tile of 256 beats takes 256 cycles, and a tile's latency is at most 48 cycles. The east side changed inside the block. The output stage now holds three output entries behind a multiplexer with a registered select, and ``m_axis_tready`` reaches only the registered select copies, the full flags and the stall (Forestay-RBP plan, Sorter). The port budget of ``m_axis_tready`` is unchanged.
+Latency and throughput in core cycles are those of release 1.2 in both grades (Forestay-RBP interface, Throughput and latency). A tile of 256 beats takes 256 cycles, and a tile's latency is at most 48 cycles. The bench of so11 measured 256 cycles a tile and a latency of 24 cycles for back-to-back full tiles. The east side changed inside the block. The output stage now holds three output entries behind a multiplexer with a registered select, and ``m_axis_tready`` reaches only the registered select copies, the full flags and the stall (Forestay-RBP plan, Sorter). The port budget of ``m_axis_tready`` is unchanged.
 
 Outline
 -------
@@ -38,9 +40,9 @@ The outline is that of release 1.2, which the floorplan settings hold. The die i
 Pins
 ----
 
-Release 2.0 is a drop-in for release 1.2 in outline, supply pins, pin names, pin order, pin layers and pin edges, but not in pin positions. ``core_clk``, ``s_axis_tlast`` and ``s_axis_tready`` are placed by hand where they were in release 1.2. Every other signal pin is placed by the pin placer for the new netlist, in the same edge regions as before. With release 1.2's positions kept, the entries of the input buffer could not be both near their pins and routed (runs b3 to b10 of the new base).
+Release 2.0 is a drop-in for release 1.2 in outline, supply pins, pin names, pin layers and pin edges, but not in pin positions. ``core_clk``, ``s_axis_tlast`` and ``s_axis_tready`` are placed by hand where they were in release 1.2. Every other signal pin is placed by the pin placer for the new netlist, in the same edge regions as before. With release 1.2's positions kept, the entries of the input buffer could not be both near their pins and routed (runs b3 to b10 of the new base).
 
-In the layout of run b11, 1,291 of the 1,321 signal pins therefore lie elsewhere than in release 1.2's abstract (``views/release-1.2/forestay_rbp.lef``). The 30 that keep their place are the three hand-placed pins, ``scan_en``, ``scan_in[15:0]`` and nine other pins. The top must take every position from release 2.0's abstract and re-route the moved pins, which include both 512-bit streams, the register bus and the scan outputs. The drop-in check (``make check-drop-in``) compares the abstract with release 1.2's, and it fails on these 1,291 pins.
+In the layout of run b11, 1,291 of the 1,321 signal pins therefore lie elsewhere than in release 1.2's abstract (``views/release-1.2/forestay_rbp.lef``). The 30 that keep their place are the three hand-placed pins, ``scan_en``, ``scan_in[15:0]`` and nine other pins. The top must take every position from release 2.0's abstract and re-route the moved pins, which include both 512-bit streams, the register bus and the scan outputs. The drop-in check (``make check-drop-in``) compares the abstract with release 1.2's. On layout b11 it fails on these 1,291 pins and on the order of the pins along the west, east and north edges, while size, pin names and supply pins match.
 
 West and east pins are on M4 and north pins on M5. They are 0.024 um wide and reach 0.084 um in from the edge, except the three hand-placed pins, which are 0.192 um long. The south edge has no pins. Positions other than those of the hand-placed pins move between layouts, so the abstract is the reference.
 
@@ -113,7 +115,19 @@ The top lands its grid on each strap, either with M9 straps of its grid on the s
 
 The IR-drop limit is 2.5% per rail inside the block, measured from its M9 pins. The top budgets its drop down to those pins separately, because the two add.
 
-Most of the block's power is in its 24 macros. The plan budgets each tile buffer macro at 5.0 mW and each degree macro at 1.5 mW at full rate and 1.35 GHz, 64 mW in all, and 5.38 and 1.62 mW at 1450 MHz, 69.0 mW in all (Forestay-RBP plan, Power grid). The top should budget for each copy the workload power of its grade. The hand-over report Power gives the figures of the latest run.
+.. list-table:: Static IR drop inside the block (layout b11)
+   :header-rows: 1
+
+   * - Rail
+     - so11, 1450 MHz
+   * - VDD
+     - 1.97% (13.8 mV)
+   * - VSS
+     - 2.13% (14.9 mV)
+
+The worst points lie at macro clock buffers beside the degree macros near the north edge.
+
+Most of the block's power is in its 24 macros. The plan budgets each tile buffer macro at 5.0 mW and each degree macro at 1.5 mW at full rate and 1.35 GHz, 64 mW in all, and 5.38 and 1.62 mW at 1450 MHz, 69.0 mW in all (Forestay-RBP plan, Power grid). On the workload at TT, so11 read 297.3 mW at 1450 MHz, of which 228.3 mW is in the macros' Liberty views and 69.0 mW in the standard cells. The top should budget for each copy the workload power of its grade. The hand-over report Power gives the figures of the latest run.
 
 Clocks and budgets
 ------------------
@@ -152,7 +166,48 @@ Port budgets count from a reference register near the mean clock arrival at the 
 
 ``s_axis_tlast`` gates ``s_axis_tready`` through one gate inside the block, so this path takes both west budgets and 25 ps of uncertainty. That leaves the block 115.7 ps at 1.35 GHz and 64.6 ps at 1450 MHz.
 
-The top's clock tree delivers ``core_clk`` to the block's pin, and the block's registers then see it after the insertion delay, with the reference register near the mean. The neighbor-search and scatter registers on the stream ports should see the same arrival as the reference register. Timed with the models, the top gets this right by itself, because the setup, hold and clock-to-output arcs count from the clock pin. The spread of the block's port registers around the mean arrival, and the skew of each clock, are given per corner in the hand-over report Clocks.
+The top's clock tree delivers ``core_clk`` to the block's pin, and the block's registers then see it after the insertion delay, with the reference register near the mean. The neighbor-search and scatter registers on the stream ports should see the same arrival as the reference register. Timed with the models, the top gets this right by itself, because the setup, hold and clock-to-output arcs count from the clock pin.
+
+.. list-table:: Clock arrival in layout b11 (sign-off run so11 and the project's clock check on the same layout, in ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean at the registers (so11)
+     - Earliest early (check)
+     - Latest late (check)
+   * - ``core_clk``
+     - SS
+     - 263.3
+     - 222.8
+     - 316.0
+   * - ``core_clk``
+     - TT
+     - 199.4
+     - 174.5
+     - 234.9
+   * - ``core_clk``
+     - FF
+     - 167.5
+     - 144.1
+     - 202.6
+   * - ``hclk``
+     - SS
+     - 77.7
+     - 64.4
+     - 87.3
+   * - ``hclk``
+     - TT
+     - 57.9
+     - 49.6
+     - 63.5
+   * - ``hclk``
+     - FF
+     - 48.3
+     - 40.7
+     - 53.9
+
+The arrivals do not depend on the grade. The clock check (``make check-clock-skew``) extracts its own parasitics and covers every register and macro clock pin, so its arrivals differ slightly from sign-off's. The spread of the block's port registers around the mean arrival, and the skew of each clock, are given per corner in the hand-over report Clocks.
 
 Resets
 ------
@@ -181,7 +236,22 @@ Both resets are active low, independent, and may be applied alone or together in
 
 After either reset the register file sends the configuration to the core, and ``s_axis_tready`` stays low until the core holds it, so the west side needs no extra wait. The top should drive ``core_rst_n`` glitch-free, from a register.
 
-The paths from ``core_rst_n`` inside the block are bounded to one core_clk period of the grade (740.7 or 689.6 ps) by ``set_max_delay -ignore_clock_latency``, with the port taken at the core_clk edge. ``make reset-bound`` times these paths at both periods and writes ``reset_bound_689.6.txt`` and ``reset_bound_740.7.txt`` under ``build/checks/reports``. Each report states how it was timed: the routed and filled database, the functional SDC at SS with the slow derates and the clock tree as built, and the flow's own extraction of that layout from the views stage, with no estimate for a net that the extraction left out. The timing model does not carry this bound, so the top must time its own reset path to the pin against it, with the netlist and parasitics.
+The paths from ``core_rst_n`` inside the block are bounded to one core_clk period of the grade (740.7 or 689.6 ps) by ``set_max_delay -ignore_clock_latency``, with the port taken at the core_clk edge. ``make reset-bound`` times these paths at both periods and writes ``reset_bound_689.6.txt`` and ``reset_bound_740.7.txt`` under ``build/checks/reports``. Each report states how it was timed: the routed and filled database, the functional SDC at SS with the slow derates and the clock tree as built, and the flow's own extraction of that layout from the views stage, with no estimate for a net that the extraction left out.
+
+.. list-table:: Reset bound in layout b11 (``make reset-bound``, slack at SS in ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - 689.6 ps
+     - 740.7 ps
+   * - ``s_axis_tready``, after its 300 ps output budget (the worst)
+     - 86.5
+     - 137.6
+   * - worst register, ``u_tile_planner.divisor_inverse[12]``
+     - 115.1
+     - 166.2
+
+The timing model does not carry this bound, so the top must time its own reset path to the pin against it, with the netlist and parasitics.
 
 Crossings
 ---------
@@ -196,6 +266,30 @@ In functional mode ``test_mode`` and ``scan_en`` are 0. ``test_mode`` may change
 In shift mode ``test_mode`` and ``scan_en`` are 1, and both clock pins carry the same 100 MHz scan clock. Sign-off times shift with the scan clock arriving at both pins at once, so the top should feed both from one point with little skew between them. The block holds 16 chains from ``scan_in[k]`` to ``scan_out[k]``, which the top stitches into its chains or brings to pins. The chains begin and end on core_clk registers, and a lockup latch sits where a chain passes between the core_clk and hclk trees.
 
 ASAP7's scan flop shifts out at its inverting output, so a chain inverts once for each flop on it, and the pattern generator must use each chain's parity. The chains are stitched anew for the release 2.0 netlist. The scan chain view lists each chain with its length, lockup latches and parity, and then its cells in shift order.
+
+.. list-table:: Scan chains (layout b11)
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Lockup latches
+     - Inverting
+   * - 0, 2, 4, 6, 9
+     - 1713
+     - 0
+     - yes
+   * - 11, 13
+     - 1713
+     - 2 each
+     - yes
+   * - 1, 3, 5, 7, 8, 15
+     - 1714
+     - 0
+     - no
+   * - 10, 12, 14
+     - 1714
+     - 2 each
+     - no
 
 Hand-off views
 --------------
@@ -230,7 +324,7 @@ Three checks hold the views to the layout and to release 1.2:
 
 - ``make check-model-timing`` puts each timing model into a one-instance wrapper and times it against the flat routed block at the same corner, per port group for setup and hold and for the east and west clock-to-output. A model may read at most 2 ps more optimistic and 8 ps more pessimistic than the flat block.
 - ``make check-lef-pins`` compares the abstract's size, pins, supply straps and blockages with the final DEF.
-- ``make check-drop-in`` compares the abstract's size, pins, pin order, shapes, layers and supply pins with release 1.2's abstract. It fails on the 1,291 pins that moved (see Pins).
+- ``make check-drop-in`` compares the abstract's size, pins, pin order, shapes, layers and supply pins with release 1.2's abstract. It fails on release 2.0's pin positions (see Pins).
 
 The hand-over reports (Timing, Transition, Clocks, Power, Scan chains, and DRC and LVS) are generated from each whole sign-off run by ``make handover-reports RUN=id``. Each names the sign-off run and the layout that it describes.
 
@@ -240,6 +334,22 @@ Timing models
 Each timing model is written in a run of its own with only its corner loaded, so that no corner's delays leak into another's view and the fast view carries fast delays. The model is written from the functional SDC without its port drivers (``set_driving_cell`` is left out). The arcs therefore count from the block's pins, and the top's buffers are timed on the top's side. One set of models serves both grades, because their arcs do not depend on the period.
 
 - Delay arcs and checks carry the corner's cell derates (early and late, SS 0.95 and 1.12, TT 0.95 and 1.05, FF 0.91 and 1.05). The top must not derate the model instance again.
-- Setup and hold arcs are tables over clock and data transition, and clock-to-output arcs are tables over clock transition and load, each ending at its pin's max_capacitance.
+- Setup and hold arcs are tables over clock and data transition, and the input pins carry a max_transition of 85.2 to 90 ps (layout b11). Clock-to-output arcs are tables over clock transition and load, each ending at its pin's max_capacitance. Of the 732 output pins, 394 carry a max_capacitance of 92.16 fF, 314 of 184.32 fF and 24 of 368.64 fF (layout b11).
 - The models cover functional mode only. With ``scan_en`` and ``test_mode`` at 0 the scan ports have no arcs. Shift mode is timed at the top with the netlist, the parasitics and the shift SDC.
 - The bound on ``core_rst_n`` is a ``set_max_delay -ignore_clock_latency`` of one core_clk period, which the model does not hold. See Resets.
+
+.. list-table:: Clock pin loads (layout b11)
+   :header-rows: 1
+
+   * - Pin
+     - SS (fF)
+     - TT (fF)
+     - FF (fF)
+   * - ``core_clk``
+     - 3.25
+     - 3.44
+     - 3.74
+   * - ``hclk``
+     - 3.34
+     - 3.54
+     - 3.84
