@@ -256,7 +256,7 @@ The timing model does not carry this bound, so the top must time its own reset p
 Crossings
 ---------
 
-Every crossing between ``core_clk`` and ``hclk`` is inside the block. The configuration crosses as held data qualified by a synchronized request, the status counters as snapshots, and the request and acknowledge levels through synchronizers. They are bounded to one core_clk period of the grade and signed off in the block, so the top adds no crossing constraint for them.
+Every crossing between ``core_clk`` and ``hclk`` is inside the block. The configuration crosses as held data qualified by a synchronized request, the status counters as snapshots, and the request and acknowledge levels through synchronizers. They are bounded to one core_clk period of the grade and checked by the crossing check of the block's sign-off runs (so11), so the top adds no crossing constraint for them.
 
 Test
 ----

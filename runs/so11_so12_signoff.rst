@@ -6,12 +6,12 @@ We ran the whole sign-off of each configuration on the final DEF of layout b11 (
 so11, 1450 MHz
 --------------
 
-so11 took @@SO11TIME@@ and ended in SIGNOFF FAIL with 27 checks passed, failed on drc and goals, with frozen, antenna, levels, faults and record not applicable. Two of its failures are the project's own faults, mended after the run:
+so11 took 37 min 48 s and ended in SIGNOFF FAIL with 27 checks passed, failed on drc and goals, with frozen, antenna, levels, faults and record not applicable. Two of its failures are the project's own faults, mended after the run:
 
 - ``signoff/pending`` was rewritten for the new base while so11 ran, and the run had read the list of release 1.2, which named the ``tool:`` item of the old configurations only. So the 86 M4.S.2 markers, all of them between a signal pin and its own M4 rail inside the tile buffer macro's abstract (``make check-macro-pin-spacing`` on so11's marker list), counted as a failure.
 - The configurations gave the power budget a second formula under the name of the goal's figure, which is an error (``standard_cell_power_mw is already a figure``). The budget's goal now reads the figure of the goal above it.
 
-The goals on placed cells, cell area and power failed as ``signoff/pending`` now lists them. @@SO11B@@
+The goals on placed cells, cell area and power failed as ``signoff/pending`` now lists them. A follow-up run of the failing groups with the mended list and configurations, ``signoff run signoff/forestay_rbp_1450.toml --only placement,power,bench,drc,goals -j 4`` on the same layout, ended in SIGNOFF PARTIAL with drc and goals open on the listed items alone (the 86 M4.S.2 markers, and the goals on 97,623 cells, 17,530 um2 and 68.993 mW) and the budgets of the grade met. The whole run of the 1450 MHz configuration with the mended list was not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,31 @@ Lines of the run::
 so12, 1.35 GHz
 --------------
 
-@@SO12@@
+so12 took 41 min 59 s and ended in SIGNOFF OPEN (27 passed; open: drc, goals; not applicable: frozen, antenna, levels, faults, record). It read the mended pending list and configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - so12
+   * - Setup at SS, mode func
+     - +54.4 ps, s_axis_tlast to s_axis_tready
+   * - Hold at FF
+     - +6.3 ps
+   * - Static IR drop
+     - 1.98% (13.9 mV)
+   * - Power at the workload, TT
+     - 277.0 mW, 212.6 mW of it in the macros' views
+   * - Standard-cell power
+     - 64.39 mW (clock 14.82, sequential 28.60, combinational 20.97)
+   * - Bench
+     - 256 cycles a tile, latency 24
+   * - DRC
+     - 86 M4.S.2 markers
+
+Last line of the run::
+
+    SIGNOFF OPEN forestay_rbp (not signed off): 27 passed; open: drc, goals; not applicable: frozen, antenna, levels, faults, record
 
 Project checks on b11
 ---------------------

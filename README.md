@@ -2,57 +2,59 @@
 
 Forestay-RBP is the sparse-convolution rulebook partitioner of a lidar 3D-detection accelerator, which carries four of them. It takes the pair stream of the neighbor-search unit on its west edge (AXI4-Stream, 512 bits, eight 64-bit pair records a beat), holds one tile of up to 2,048 pairs in a ping-pong buffer while the next one arrives, counts the work of each kernel offset and the degree of each output voxel, plans equal-work tiles, and sends the pairs east to the gather-GEMM-scatter engine, reordered in windows of 16 records so that every output beat addresses eight different scatter-add banks. A 32-bit AHB-Lite register file holds its configuration and counters.
 
-It is one flat ASAP7 block of about 87,800 placed cells before the clock tree (97,900 after routing and the ECO of release 1.2) and 24 SRAM macros, timed for 1.35 GHz on a derived automotive set-up (AEC-Q100 Grade 1, aging derates, tightened transitions).
-
-![Layout after the ECO](doc/layout_eco.png)
-
-Layout r14 after the ECO of release 1.2 (run eco1-H), drawn by `scripts/picture_eco.py` from the start and ECO'd DEFs (`make picture-eco ECO_PNG=doc/layout_eco.png`): the 209 added cells in red, between the IN_INDEX flops of the queue head in the west column and the record checks 170 to 250 um east of them, and the 232 IN_INDEX flops swapped to SLVT in place in green.
+It is one flat ASAP7 block of 97,623 placed cells and 24 SRAM macros (run b11), closed at a `core_clk` period of 689.6 ps (1450 MHz) on a derived automotive set-up (AEC-Q100 Grade 1, aging derates, tightened transitions), and signed off on the same layout at 740.7 ps (1.35 GHz) as well.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run r14, drawn by `scripts/picture.py` from the final DEF (`make picture`): buffer macros along the south edge, degree macros along the north edge, the M8 and M9 grid over the cells.
-
-![Placement by unit](doc/placement_units.png)
-
-The same layout's cells coloured by unit, with the macros named (`make picture-units`). Cells that synthesis named without their module take the unit that their nets reach first.
-
-![Congestion at global route](doc/congestion_global_route.png)
-
-Routing demand at global route in run r14 (`make picture-congestion`): 3 gcells over.
+The routed layout of run b11, drawn by `scripts/picture.py` from its detailed-route DEF: buffer macros along the south edge, degree macros along the north edge, the M8 and M9 grid over the cells. `doc/placement_units.png` shows the same layout's cells by unit (`scripts/picture_units.py`).
 
 ## Status
 
-This is **release 1.2** (`doc/release-1.2.rst`): layout r14 of release 1.1 with a functional ECO that drops valid records whose input index is 0x1FFF_FFFF (IN_INDEX reserved, `doc/interface.rst`, Record checks). The frozen design's RTL, model, testbench and flow are unchanged, and `make` still rebuilds r14 byte for byte. The change is the patches in `eco/`, applied by make to copies under `build/eco/src`, and a scripted ECO stage on r14's routed database (`flow/eco_edit.tcl`, `flow/eco_route.tcl`, run eco1-H in `runs/eco1_layout.rst`). The figures below come from sign-off run so10 of the ECO's configuration (`signoff/forestay_rbp_eco1.toml`), `make signoff` in a fresh clone of commit f5da438 with an empty build folder.
+This is **release 2.0** (`doc/release-2.0.rst`), a new base with the function of release 1.2 for two speed grades. The RTL is frozen at commit fd95265: a later change needs a reason from a report, a review or a failing test. The figures below come from the whole sign-off runs so11 (`signoff/forestay_rbp_1450.toml`, 1450 MHz) and so12 (`signoff/forestay_rbp.toml`, 1.35 GHz) on the same final DEF of run b11 (sha256 f2995459d8da), and from the project's own checks on that layout. Both runs were made in the working build of the flow of commit a7ec3a2, not from a clean checkout (see Building and testing).
 
-The block is **not signed off**. so10 ended in SIGNOFF OPEN with 27 checks passed, `[frozen]` among them. The open sign-off items are the `tool:` item of releases 1.0 and 1.1, in which the sign-off command's deck flags 24 nm between a signal pin and a supply rail inside the kit's abstract of the tile buffer macro, which no layout can change (`make check-macro-pin-spacing` stands in for it), and the three goals carried over from release 1.1: placed cells, cell area and standard-cell power. The ECO's own goals pass: 209 cells added (at most 400) and 628 nets rerouted (at most 2,000). The runs that made each figure are recorded in `runs/`, the ECO's in `runs/eco1_layout.rst` and `runs/eco1_bench.rst`.
+The block is **not signed off**. so11 passed every check but drc and goals and ended in SIGNOFF FAIL, on two faults of the project that were mended after it: it read the pending list of release 1.2, which did not name the new configurations' `tool:` item, and the configurations gave the power budget a second formula under the goal's name (`runs/so11_so12_signoff.rst`). so12 ran on the same final DEF with the mended list and configuration and ended in SIGNOFF OPEN (27 passed; open: drc, goals; not applicable: frozen, antenna, levels, faults, record). Setup at SS at 689.6 ps is +3.3 ps, short of the +5.0 ps that this release keeps, and the abstract's signal pins are not release 1.2's.
+
+### 1450 MHz grade (so11)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, aging derates, mode func | 740.7 ps, setup and hold slack at least 0; this release keeps setup at SS at least +8.0 ps and hold at FF at least +6.0 ps | setup +15.8 ps (SS), hold +7.2 ps (FF) | so10 |
-| hclk | 2.5 ns | met, inside the func figures | so10 |
-| Mode shift, scan_clk 10 ns | slack at least 0 | met at every corner | so10 |
-| Reserved input index | dropped, counted once, in no count or plan | `test=reserved` passes on the patched RTL and fails on the 1.1 RTL | so10 bench, eco_bench_rtl11 |
-| Throughput, back-to-back full tiles | 256 cycles a tile | 256 | so10 bench, `+test=workload` |
-| Latency, last input beat to first output beat | 48 cycles | 24 (workload), 45 worst over the reserved-index tiles | so10 bench |
-| Max transition, data | 90 ps | met at every corner; 83.5 ps at SS (own check) | so10, own check in so10 |
-| Clock transition | 50 ps | 28.5 ps at the registers at TT; 49.1 ps on every clock-network pin at SS (own check) | so10, own check in so10 |
-| Clock trunk nets on M6 and M7 | all, pin access aside | all 908 | own check in so10 |
-| Clock wiring against r14 | every clock net unchanged | 3,071 of 3,071 (232 flops swapped to SLVT in place) | own check in so10 |
-| SLVT share | at most 32% of instances | 15.1% | own check in so10 |
-| Static IR drop | 2.5% per rail | 1.91% (13.4 mV) | so10 |
-| DRC | no marker | 118 M4.S.2 in the macro abstract (`tool:`), no other | so10 |
-| Equivalence | ECO'd netlist equal to the patched RTL | equivalent (sign-off and own step); against the 1.1 RTL it fails, as it must | so10 |
-| Frozen layout against r14 | ports, pins, pin order, outline, clock tree, placement | 6 of 6 kept; 0 cells moved or removed | so10 |
-| ECO goals | at most 400 cells added, 2,000 nets rerouted | 209, 628 | so10 |
-| Placed cells | goal at most 92,000, ceiling 164,000 | 97,890 after routing: goal open | so10 |
-| Cell area | goal at most 16,200 um2 | 17,502.7 um2: goal open | so10 |
-| Standard-cell power at the workload, TT | goal at most 64 mW | 65.02 mW (clock 15.63, sequential 29.33, combinational 20.06): goal open | so10 |
-| Outline | 1.6:1 at 58% starting utilization, die at most 47,813 um2 | die 275.832 x 172.260 um (1.601:1, 47,515 um2), as r14 | so10, own check in so10 |
-| Densest placed region | about 55% (check: 58%) | 59%, mean 52%: open after four attempts | floorplan check on r13 and r14 |
-| Scan | 16 balanced chains | 16 chains of 1,706 to 1,707 flops, shift simulation passes on the ECO'd netlist | own check in so10 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 19 of 20 | so10 |
+| core_clk at SS, 0.63 V, 100 C, aging derates, mode func | 689.6 ps, setup and hold slack at least 0; this release keeps setup at SS at least +5.0 ps and hold at FF at least +6.0 ps | setup +3.3 ps at SS on `s_axis_tlast` to `s_axis_tready` (margin missed by 1.7 ps), hold +6.3 ps at FF | so11 |
+| hclk, mode shift | 2.5 ns, scan_clk 10 ns | met at every corner | so11 |
+| Throughput, back-to-back full tiles | 256 cycles a tile | 256 | so11 bench |
+| Latency, last input beat to first output beat | 48 cycles | 24 | so11 bench |
+| Max transition, data | 90 ps | met at every corner; 66.7 ps at SS (own check) | so11, own check |
+| Clock transition | 50 ps | 33.5 ps at the registers at TT; 49.8 ps on every clock-network pin at SS (own check) | so11, own check |
+| Clock trunk nets on M6 and M7 | all, pin access aside | all 922 | own check |
+| SLVT share | at most 32% of instances | 18.7% | own check |
+| Static IR drop | 2.5% per rail | 2.13% (14.9 mV) | so11 |
+| DRC | no marker | 86 M4.S.2 between pins and rails inside the tile buffer macro's abstract (`tool:`), no other; the stand-in passes | so11, own check |
+| Routing, LVS, equivalence, crossings, gate-level simulation | pass | pass | so11 |
+| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100%, control mutants 95% (19 of 20) | so11 |
+| Reset bound of `core_rst_n` | slack at least 0 at one period | +86.5 ps at 689.6 ps | own check |
+| Placed cells | goal 92,000, budget 105,000, ceiling 164,000 | 97,623: goal open, budget met | so11 |
+| Cell area | goal 16,200 um2, budget 18,700 um2 | 17,529.6 um2: goal open, budget met | so11 |
+| Standard-cell power at the workload, TT, 1.45 GHz | goal 68.7 mW, budget 72.0 mW | 68.99 mW (clock 15.88, sequential 30.66, combinational 22.45): goal open, budget met | so11 |
+| Outline | release 1.2's, die at most 47,813 um2 | die 275.832 x 172.260 um (47,515 um2) | so11, own check |
+| Drop-in for release 1.2 | outline, pins, shapes, layers, order, supply pins as release 1.2 | outline, pin names, layers, edges and supply pins kept; 1,291 of 1,321 signal pin shapes moved: open | own check |
+| Densest placed region | about 55% (check: 58%) | 61%, mean 52%: open | floorplan check on b11 |
+| Scan | 16 balanced chains | 16 chains of 1,713 to 1,714 flops, shift simulation passes | own check |
 
-Open, each in `signoff/pending`: the M4 spacing markers of the tile buffer macro's abstract (`tool:`), for both configurations; the three goals, each with three recorded kinds of attempt in release 1.1 and its figure after the ECO; the densest placement region (59% against about 55%, limited by the frozen outline, whose mean is 52%); and the flow's own figures before routing of r14 (setup after placement and after the tree, 3 congested places at global route), which the later stages close. The hand-off views (timing models at SS, TT and FF and the abstract) of the ECO'd layout are in `views/`, and those of release 1.1 in `views/release-1.1`. Both are compared by their sign-off runs and checked against the flat block and the DEF (`make eco-views-checks`, `make views-checks`). The hand-over reports of so10 are in `doc/reports`, and the integration notes in `doc/integration.rst`.
+### 1.35 GHz grade (so12)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, aging derates, mode func | 740.7 ps, setup and hold slack at least 0 | setup +54.4 ps at SS (s_axis_tlast to s_axis_tready), hold +6.3 ps at FF | so12 |
+| hclk, mode shift | 2.5 ns, scan_clk 10 ns | met at every corner | so12 |
+| Throughput and latency | 256 cycles a tile, 48 cycles | 256, 24 | so12 bench |
+| Static IR drop | 2.5% per rail | 1.98% (13.9 mV) | so12 |
+| DRC | no marker | 86 M4.S.2 in the tile buffer macro's abstract (`tool:`) | so12 |
+| Reset bound of `core_rst_n` | slack at least 0 at one period | +137.6 ps at 740.7 ps | own check |
+| Placed cells, cell area | goals 92,000 and 16,200 um2, budgets 105,000 and 18,700 um2 | 97,623 and 17,529.6 um2: goals open, budgets met | so12 |
+| Standard-cell power at the workload, TT, 1.35 GHz | goal 64.0 mW, budget 67.0 mW | 64.39 mW (clock 14.82, sequential 28.60, combinational 20.97): goal open, budget met | so12 |
+
+The other targets of the 1450 MHz table are figures of the layout and hold at 1.35 GHz as they stand there.
+
+Open, each in `signoff/pending` or in the release notes: the M4 spacing markers inside the tile buffer macro's abstract (`tool:`, for both configurations, with `make check-macro-pin-spacing` standing in); the goals carried from release 1.1 on cells, area and power (the grade's budgets pass); the +5.0 ps setup margin at 689.6 ps (+3.3 ps); the drop-in, since the pin placer places the signal pins for the new netlist after three kinds of attempt with release 1.2's pins (`runs/t1_trial_689.rst`); the densest placed region (61%); the flow's own port-path figures; and `make signoff` from a clean checkout and CI's time, which were not run. The integration notes are in `doc/integration.rst`, the hand-over reports of so11 in `doc/reports`, and the trial with its endpoint table in `runs/t1_trial_689.rst`.
 
 ## Releases
 
@@ -67,35 +69,31 @@ make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
 | Release | Commit | Layout | Sign-off run | Notes |
 |---|---|---|---|---|
+| 2.0 | the commit that carries this README (flow of a7ec3a2, RTL of fd95265) | b11 | so11 (1450 MHz), so12 (1.35 GHz), from the working build | `doc/release-2.0.rst` |
 | 1.2 | 2d65d3c (the layout of f5da438, with the macro spacing stand-in reading the ECO's own run) | r14 with ECO eco1-H | so10; `make signoff` of 2d65d3c from a clean checkout (design review, V6) | `doc/release-1.2.rst` |
 | 1.1 | 8b4a5ed | r14 | so9 | `doc/release-1.1.rst` |
 | 1.0 | 1d7bb06 | r10 | so5, so6 | `doc/release-1.0.rst` |
 
-At the commit of release 1.1 or 1.0, `make signoff` runs that release's configuration. Release 1.2 is named by 2d65d3c and not by f5da438: `make signoff` of f5da438 exited 2 in so10, since its macro spacing stand-in read release 1.1's marker list. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout of 2d65d3c with an empty build folder ran every step in 1 h 49 min (design review, V6): final DEFs 35d1f22895a7 (r14) and e68891a54706 (eco1-H), SIGNOFF OPEN with 28 passed, open only on the `tool:` item and the three carried goals, and every own check passed. Its lock check compares the limits, testbench and model of that time; the testbench and model of release 1.2 are now the locked ones. The views of release 1.2 are in `views/release-1.2`, and its picture, drawn from run eco1-H, is `doc/layout_eco.png`. In the current tree, `make signoff` runs the ECO's configuration and `make signoff-1.1` runs release 1.1's (`signoff/forestay_rbp.toml`) on r14 as `make` builds it, whose whole run so9 stands for release 1.1.
-
-## Since release 1.1
-
-The ECO's plan was reviewed before any of it was written (design review, Review of the ECO plan). The bench and model patches were written from the interface alone and fail on the release 1.1 RTL (`runs/eco1_bench.rst`). The term first went where the RTL puts it, at the VALID input of the gate that joins VALID with the slot compare, and missed setup by 251 ps, since that gate's inputs arrive within 30 ps of the queue head's flops. It now joins that gate's output where it reaches the rest of the check, through 29-bit reductions in SLVT next to the IN_INDEX flops and inverter chains across the core, with the IN_INDEX flops swapped to SLVT in place (`runs/eco1_layout.rst`, runs eco1-A to eco1-H).
-
-## Since release 1.0
-
-Layout r12 took 10,000 of the cells that the layout added out at their causes (`runs/r12_area_recovery.rst`), but its sign-off run so7 failed on static drop, and the clock network read up to 62.7 ps at SS. Layout r13 (`runs/r13_drop_clock_power.rst`) mended both, with M5 pairs in the middle of every degree pin channel and clock nets over 45 ps on the global routes sized up or split, and barred SDFHx4 for power. Its sign-off run so8 (`runs/so8_signoff.rst`) passed every check but the `tool:` item and the goals, but read setup +4.2 ps at SS, through hold buffers that the clocks no longer needed. Layout r14 (`runs/r14_surplus_hold.rst`) takes such hold buffers out at global route, where hold keeps its margin, and is release 1.1.
+At the commit of each release, `make signoff` runs that release's configurations. Release 1.2 is named by 2d65d3c and not by f5da438: `make signoff` of f5da438 exited 2 in so10, since its macro spacing stand-in read release 1.1's marker list. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout of 2d65d3c with an empty build folder ran every step in 1 h 49 min (design review, V6): final DEFs 35d1f22895a7 (r14) and e68891a54706 (eco1-H), SIGNOFF OPEN with 28 passed, open only on the `tool:` item and the three carried goals, and every own check passed. Its lock check compares the limits, testbench and model of that time, and the testbench and model of release 1.2 are now the locked ones. The views of release 1.2 are in `views/release-1.2`, and its picture, drawn from run eco1-H, is `doc/layout_eco.png`. Release 2.0's `make signoff` from a clean checkout was not run in this release's work, so it is not yet shown to run every step.
 
 ## Building and testing
 
-The design needs the installed tools only: the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout and Verilator, and the ASAP7 platform under `$FLOW_HOME`. Make `build` a link to a folder under `/var/cache` first; finished stages are kept there and redone only when the content of their inputs changes. `make signoff` from a clean checkout with an empty build folder rebuilds r14, the ECO and their views and runs the ECO's whole sign-off with the project's checks: 2 h 41 min (9,671 s) for so10, against 1 h 52 min for release 1.1's so9, of which the ECO stage took about 25 min and the ECO's checks after the sign-off run about 25 min, the proof against the release 1.1 RTL 11 min of them.
+The design needs the installed tools only: the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout and Verilator, and the ASAP7 platform under `$FLOW_HOME`. Make `build` a link to a folder under `/var/cache` first; finished stages are kept there and redone only when the content of their inputs changes. A stage's stamp holds its command line, so give every run `THREADS=8`.
 
-CI (`.ci/run`) runs `make ci` and links `build` to a folder of its own, `/var/cache/forestay_rbp/ci-build`, which no working checkout uses. From a folder that holds r14's stages through fill, as CI's earlier landings left it, `.ci/run` took 40 min 7 s with an empty HOME (clone of commit 2f33f15, 10 of 10 steps passed), while sign-off run so10 shared the machine. It reused every layout stage of r14 through fill, built r14's GDS and views once (3.5 min, for the extraction that the ECO stage reads), synthesized the patched RTL (10 s), ran the ECO's edit (5.3 min) and route (15.3 min), and spent about 12 min in the RTL checks of both configurations. A later landing that changes none of those inputs reuses the ECO's stages too. From an empty folder (the earlier CI folder moved aside), `.ci/run` rebuilt the automotive set-up, synthesis, every layout stage of r14, its GDS and views and the ECO, and passed 10 of 10 steps in 58 min 40 s (3,520 s, clone of commit 2f33f15, empty HOME), also while so10 shared the machine.
+`make signoff` rebuilds the base, runs the whole sign-off of the 1450 MHz configuration and then of the 1.35 GHz configuration, and then the project's checks, the view checks (the drop-in check among them), equivalence and the reset bound at both periods. Its parts took: the flow through fill 21 min 11 s (run b11), GDS and views 3 min 43 s, so11 37 min 48 s and so12 41 min 59 s with `-j 8`, and the project's checks about 20 min beside them. `make signoff` as one command from a clean checkout was not timed in this release's work.
+
+CI (`.ci/run`) runs `make ci` and links `build` to a folder of its own, `/var/cache/forestay_rbp/ci-build`, which no working checkout uses. Its steps are the lock and design checks of both configurations, the bench, mutants and coverage of the 1450 MHz one, the unit tests and their bad cases, the flow at full size through detailed routing and fill, equivalence of the netlist with the RTL and its bad case, the early sign-off of both configurations on the placed DEF, and the floorplan check with its bad case. Without the ECO's edit and route of release 1.2 (21 min of its 40 min warm run), the flow through fill (21 min in b11) and the RTL checks (about 15 min) hold CI above the 30 minutes aimed at when a change reaches synthesis. A landing that changes no input of the layout stages reuses them. CI's own time from an empty and from a warm folder was not measured in this release's work.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the sign-off command's lock, design and bench checks on release 1.1's configuration, and lock, design, bench, mutants and coverage on the ECO's; the flow at full size through fill, equivalence of its netlist with the RTL, the early sign-off on the placed DEF and the floorplan check; the ECO's synthesis and layout stage through detailed routing, which fails on a router violation, a transition or negative slack that `signoff/pending` does not list; and equivalence of the ECO'd netlist with the patched RTL. Each project check also fails once on its bad case |
-| `make` | Every result from the committed files: r14 from synthesis to GDS and views, then the ECO (`make eco`) to its GDS and views |
-| `make signoff` | The whole sign-off run of the ECO's configuration, then the project's own checks, the view checks, the equivalence check against the patched RTL and against the release 1.1 RTL (which must fail), the clock wiring check and the reset bound, all on the ECO'd layout |
-| `make signoff-1.1` | Release 1.1's whole sign-off run on r14, with the project's checks, view checks and equivalence |
-| `make checks`, `make eco-checks` | The project's own checks on r14 or on the ECO'd layout: scan shift, four-state reset, cells, outline, SLVT share, clock trunk layers, transition, clock skew, and the stand-in for the macro M4 spacing markers (after a whole sign-off run) |
-| `make check-clock-wiring` | Every clock net of the ECO'd DEF against r14's, wire by wire, with the ECO's threshold-voltage swaps listed; `check-clock-wiring-bad` fails on a shifted clock wire |
-| `make reset-bound`, `make eco-reset-bound` | The `core_rst_n` bound on r14 or on the ECO'd layout, timed one way and stated in the report; `reset-bound-bad` fails on a late arrival |
+| `make ci` | The test command, as above. Each project check also fails once on its bad case |
+| `make` | Every result from the committed files: the base from synthesis to GDS and views |
+| `make signoff` | The whole sign-off runs of both grades on the same layout, then the project's checks, the view checks, equivalence and the reset bound |
+| `make checks` | The project's own checks: scan shift, four-state reset, cells, outline, SLVT share, clock trunk layers, transition, clock skew, and the stand-in for the macro M4 spacing markers (after a whole sign-off run) |
+| `make views-checks` | The timing models against the flat block, the abstract against the DEF, and the drop-in check of the abstract against release 1.2's |
+| `make reset-bound` | The `core_rst_n` bound at 689.6 ps and at 740.7 ps, timed one way and stated in each report; `reset-bound-bad` fails on a late arrival |
+| `make unit-tests`, `make unit-tests-bad` | The unit tests of the degree counters, planner, output formatter and credit loop, and the ping-pong bench, then their bad cases |
+| `make floorplan-check` | Outline, macro rows, channels, densest placed region and scan chains of the placed DEF |
 
 ## Where things are
 
@@ -103,11 +101,11 @@ CI (`.ci/run`) runs `make ci` and links `build` to a folder of its own, `/var/ca
 |---|---|
 | `doc/` | The specification (`plan.rst`), the interface (`interface.rst`), the design review, the integration notes, the release notes and the hand-over reports (`reports/`) |
 | `rtl/`, `models/` | The RTL, one module a file, and the simulation models of the two SRAM macros |
-| `tb/`, `model/`, `tests/` | The testbench, its reference model, unit tests and the checks' bad cases |
-| `eco/` | The patches of release 1.2 to the RTL, the model and the testbench, the design file of the patched copies and the make rules of the ECO |
-| `constraints/` | The SDC of modes func and shift |
-| `scripts/`, `flow/` | The automotive set-up script and the layout stages, one Tcl script a stage, the ECO's two among them |
+| `tb/`, `model/`, `tests/` | The testbench, its reference model, unit tests, the ping-pong bench and the checks' bad cases |
+| `constraints/` | The SDC of modes func and shift, with the `core_clk` period of each grade |
+| `scripts/`, `flow/` | The automotive set-up script, report scripts and the layout stages, one Tcl script a stage |
 | `checks/` | The project's own sign-off scripts |
 | `tools/` | Everything that names the tools, with their versions |
-| `signoff/` | The sign-off configurations of release 1.1 and of the ECO, the locked limits and the pending list |
+| `signoff/` | The sign-off configurations of both grades, the locked limits and the pending list |
+| `views/` | The abstract and timing models of release 2.0, and of releases 1.1 and 1.2 in their folders |
 | `runs/` | The run table, a record of each run that decided something, and the sign-off figures |
