@@ -25,7 +25,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 
 # Every stage target runs its step only when the contents of its inputs changed.
 .PHONY: ci ci-function ci-function-1450 signoff all kit synth floorplan pdn taps scan_swap global_place scan_stitch place \
-	cts global_route detail_route fill gds views route final early \
+	cts global_route detail_route eco fill gds views route final early \
 	floorplan-check floorplan-check-bad picture clean-flow versions
 
 all: final
@@ -143,8 +143,12 @@ global_route: cts
 detail_route: global_route
 	$(call layout_stage,detail_route,$(FLOW_DIR)/global_route.odb,$(SDC) flow/report.tcl $(PENDING_KEYS))
 
-fill: detail_route
-	$(call layout_stage,fill,$(FLOW_DIR)/detail_route.odb)
+# The last fix, an ECO on the routed database: the port path from s_axis_tlast to s_axis_tready.
+eco: detail_route
+	$(call layout_stage,eco,$(FLOW_DIR)/detail_route.odb,$(SDC) flow/report.tcl $(PENDING_KEYS))
+
+fill: eco
+	$(call layout_stage,fill,$(FLOW_DIR)/eco.odb)
 
 route: detail_route
 

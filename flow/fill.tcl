@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries SS
-read_stage detail_route
+read_stage eco
 
 # FILL
 filler_placement $fill_cells

@@ -62,9 +62,9 @@ EQUIV_RUN = env EQUIV_TOP=$(EQUIV_TOP) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_LIBS
 # CHECKS
 # A netlist left from an earlier run would say nothing of the current layout. The fill stage writes
 # final.v, and its stamp is renewed whenever that stage runs or finds its inputs unchanged, so the
-# stamp must be no older than the routed layout. A kept stage does not rewrite final.v, so its own
+# stamp must be no older than the routed layout after its ECO. A kept stage does not rewrite final.v, so its own
 # date says nothing. Clear EQUIV_NEWER_THAN to prove an earlier netlist on purpose.
-EQUIV_NEWER_THAN ?= $(wildcard $(FLOW_DIR)/detail_route.odb)
+EQUIV_NEWER_THAN ?= $(wildcard $(FLOW_DIR)/eco.odb)
 EQUIV_STAMP ?= $(FLOW_DIR)/stamps/fill.sha256
 
 equiv: $(EQUIV_INPUTS)
