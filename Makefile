@@ -190,8 +190,9 @@ floorplan-check-bad: place
 		echo "floorplan check passed a bad floorplan" >&2; exit 1; \
 	else echo "floorplan check failed the bad floorplan, as it must"; fi
 
-picture: route
-	$(KLAYOUT) -zz -rd def=$(FLOW_DIR)/detail_route.def -rd png=$(FLOW_DIR)/reports/layout.png \
+# The routed layout after its ECO, before fill.
+picture: eco
+	$(KLAYOUT) -zz -rd def=$(FLOW_DIR)/eco.def -rd png=$(FLOW_DIR)/reports/layout.png \
 		-rd platform=$(PLATFORM_DIR) -r scripts/picture.py
 
 clean-flow:

@@ -79,3 +79,5 @@ b11,a7ec3a2,placement,16,68689,87261,3.5,0.0,24.4,,,46847,t1_trial_689.rst,,,,
 b11,a7ec3a2,cts,16,68689,94963,-54.0,-0.1177,7.8,,,46847,t1_trial_689.rst,,,,
 b11,a7ec3a2,global_route,16,68689,97379,-54.5,-0.0545,6.1,1,,46847,t1_trial_689.rst,,,,
 b11,a7ec3a2,detail_route,16,68689,97623,-52.5,-0.0525,6.9,1,0,46847,t1_trial_689.rst,,,,
+b12,uncommitted,eco,16,68689,97622,-43.0,-0.043,6.9,,0,46847,b12_port_eco.rst,-1,3,3.3,13.0
+b13,e266e5b,eco,16,68689,97623,-50.5,-0.0505,6.9,,0,46847,b12_port_eco.rst,0,4,3.3,5.3
