@@ -332,14 +332,14 @@ Results
 Speed grade plan (release 2.0):
 
 - S1: ``make unit-pingpong`` runs ten back-to-back full tiles whose last rows and the next-but-one tile's first rows share degree words, in four states from unknown flops and in two from a random start, against the reference model, at 256 cycles a tile and a worst latency of 24 cycles, and its bad case (the first update of a tile counting on the old tile's words) fails at tile 2. No stage was added between the tile-buffer read and the lookup or before the row write.
-- S2: the 12 bench runs of the locked testbench pass in so11 with 256 cycles a tile and the credit assertion in every run. ``make unit-credit-loop`` measures a 24-cycle loop at 16 keys and 33 at 32 keys, equal to the derived loop, and its four bad cases fail.
-- S3: ``make unit-formatter`` passes under random, long and single-cycle stalls at 16 and 32 keys, and its bad cases fail. In the trial the ``m_axis_tready`` endpoints went from 563 failing at -57.5 ps after the tree (run t1) to 34 at -15.8 ps (b1), which repair at global route closed. In so11 no ``m_axis_tready`` path is among the worst at SS (``runs/t1_trial_689.rst``).
+- S2: the 12 bench runs of the locked testbench pass in so15 and so16 (and so11 before the ECO) with 256 cycles a tile and the credit assertion in every run. ``make unit-credit-loop`` measures a 24-cycle loop at 16 keys and 33 at 32 keys, equal to the derived loop, and its four bad cases fail.
+- S3: ``make unit-formatter`` passes under random, long and single-cycle stalls at 16 and 32 keys, and its bad cases fail. In the trial the ``m_axis_tready`` endpoints went from 563 failing at -57.5 ps after the tree (run t1) to 34 at -15.8 ps (b1), which repair at global route closed. In so11 and so15 no ``m_axis_tready`` path is among the worst at SS (``runs/t1_trial_689.rst``).
 - S4: the endpoint table of ``runs/t1_trial_689.rst`` gives each cause with its cost before the fix and its figure after.
-- S5: both configurations carry the goals and budgets on cells, area and power. so11 and so12 read the same final DEF (sha256 f2995459d8da).
-- V6: the README names 2d65d3c as release 1.2 with its clean-checkout run. Release 2.0's own ``make signoff`` from a clean checkout was not run in this release's work.
+- S5: both configurations carry the goals and budgets on cells, area and power. so15 and so16 read the same final DEF (sha256 1b6aa6953ed4, layout b13), as so11 and so12 did before the ECO (f2995459d8da, b11).
+- V6: the README names 2d65d3c as release 1.2 with its clean-checkout run. @V6_RESULT@
 - V7: ``doc/layout_eco.png`` is drawn again from eco1-H and shows 209 added cells.
 - V8: as S3.
-- V9: the ECO's steps left CI. CI's time for release 2.0 was not measured in this release's work; the README gives the times of its parts.
-- V10: ``rtl/rbp_ready_gate.v`` holds the kit cell, and the equivalence check of so11 passes on the final netlist.
+- V9: the ECO's steps of release 1.2 left CI, and the ECO stage of release 2.0 (``flow/eco.tcl``, about 5 min) is part of the flow through fill. ``.ci/run`` with an empty HOME, in a fresh clone of commit e266e5b whose ``build`` linked to an empty folder of its own, passed 11 of 11 steps in 36 min 24 s, and in 14 min 56 s when run again on the same folder, both while a sign-off run of the clean-checkout ``make signoff`` (so13, then so14) shared the machine at ``-j 4``. From an empty folder the stages of the tree, global route, detailed route and ECO took 21 min 34 s, which holds CI above the 30 minutes aimed at whenever a change reaches synthesis or the layout. Warm, the lock, design, bench, coverage and mutants of the 1450 MHz configuration took about 5 min and the two early runs about 6 min.
+- V10: ``rtl/rbp_ready_gate.v`` holds the kit cell, and the equivalence check of so15 passes on the final netlist, in which the ECO has traded the gate's A1 and A2.
 
 Not covered by either review: the clock tree and its trunk layers, the power grid in detail, scan stitching and the crossing structure after layout. These are covered by the first full layout and its sign-off run.

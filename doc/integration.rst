@@ -5,7 +5,7 @@ The accelerator carries four Forestay-RBP blocks, one for each sparse-convolutio
 
 These notes describe release 2.0. It is a new base with the function of release 1.2, built in two speed grades on one layout, and that layout is closed at 689.6 ps. Every figure below names the run that made it. Figures of release 1.2's layout (r14 and its ECO run eco1-H) appear only where the text says that they describe release 1.2.
 
-The layout of release 2.0 is that of run b11. Sign-off run so11 signs it off at 1450 MHz. Its timing, clock, power and IR-drop checks pass, and its verdict is FAIL on the DRC check (86 M4 spacing markers) and on the area and power goals.
+The layout of release 2.0 is that of run b13: the layout of run b11 with one ECO on its routed database, on the port path from ``s_axis_tlast`` to ``s_axis_tready`` (four nets; no pin, strap or clock net moved). Sign-off runs so15 (1450 MHz) and so16 (1.35 GHz) read its final DEF. Their timing, clock, power and IR-drop checks pass, and each ends in SIGNOFF OPEN with the DRC check (86 M4 spacing markers inside the tile buffer macro's abstract, a ``tool:`` item) and the area and power goals open. Figures of layout b11 (runs so11, so12) appear where the ECO left them unchanged and the text says so.
 
 Speed grades
 ------------
@@ -30,19 +30,19 @@ Both grades use the same RTL, layout, abstract, netlist, parasitics and timing m
 
 ``hclk`` is 2.5 ns in both grades, and shift mode uses ``forestay_rbp.shift.sdc`` in both.
 
-Latency and throughput in core cycles are those of release 1.2 in both grades (Forestay-RBP interface, Throughput and latency). A tile of 256 beats takes 256 cycles, and a tile's latency is at most 48 cycles. The bench of so11 measured 256 cycles a tile and a latency of 24 cycles for back-to-back full tiles. The east side changed inside the block. The output stage now holds three output entries behind a multiplexer with a registered select, and ``m_axis_tready`` reaches only the registered select copies, the full flags and the stall (Forestay-RBP plan, Sorter). The port budget of ``m_axis_tready`` is unchanged.
+Latency and throughput in core cycles are those of release 1.2 in both grades (Forestay-RBP interface, Throughput and latency). A tile of 256 beats takes 256 cycles, and a tile's latency is at most 48 cycles. The bench of so15 measured 256 cycles a tile and a latency of 24 cycles for back-to-back full tiles. The east side changed inside the block. The output stage now holds three output entries behind a multiplexer with a registered select, and ``m_axis_tready`` reaches only the registered select copies, the full flags and the stall (Forestay-RBP plan, Sorter). The port budget of ``m_axis_tready`` is unchanged.
 
 Outline
 -------
 
-The outline is that of release 1.2, which the floorplan settings hold. The die is 275.832 x 172.260 um in the abstracts of both releases (layouts r14 and b11), with the core at 1.080, 0.540 to 274.752, 171.720 um. The block is 1.6 times as wide as it is high, long west to east.
+The outline is that of release 1.2, which the floorplan settings hold. The die is 275.832 x 172.260 um in the abstracts of both releases (layouts r14 and b13), with the core at 1.080, 0.540 to 274.752, 171.720 um. The block is 1.6 times as wide as it is high, long west to east.
 
 Pins
 ----
 
 Release 2.0 is a drop-in for release 1.2 in outline, supply pins, pin names, pin layers and pin edges, but not in pin positions. ``core_clk``, ``s_axis_tlast`` and ``s_axis_tready`` are placed by hand where they were in release 1.2. Every other signal pin is placed by the pin placer for the new netlist, in the same edge regions as before. With release 1.2's positions kept, the entries of the input buffer could not be both near their pins and routed (runs b3 to b10 of the new base).
 
-In the layout of run b11, 1,291 of the 1,321 signal pins therefore lie elsewhere than in release 1.2's abstract (``views/release-1.2/forestay_rbp.lef``). The 30 that keep their place are the three hand-placed pins, ``scan_en``, ``scan_in[15:0]`` and nine other pins. The top must take every position from release 2.0's abstract and re-route the moved pins, which include both 512-bit streams, the register bus and the scan outputs. The drop-in check (``make check-drop-in``) compares the abstract with release 1.2's. On layout b11 it fails on these 1,291 pins and on the order of the pins along the west, east and north edges, while size, pin names and supply pins match.
+In the layout of run b13, whose pins are those of b11, 1,291 of the 1,321 signal pins therefore lie elsewhere than in release 1.2's abstract (``views/release-1.2/forestay_rbp.lef``). The 30 that keep their place are the three hand-placed pins, ``scan_en``, ``scan_in[15:0]`` and nine other pins. The top must take every position from release 2.0's abstract and re-route the moved pins, which include both 512-bit streams, the register bus and the scan outputs. The drop-in check (``make check-drop-in``) compares the abstract with release 1.2's. On layout b13 it fails on these 1,291 pins and on the order of the pins along the west, east and north edges, while size, pin names and supply pins match.
 
 West and east pins are on M4 and north pins on M5. They are 0.024 um wide and reach 0.084 um in from the edge, except the three hand-placed pins, which are 0.192 um long. The south edge has no pins. Positions other than those of the hand-placed pins move between layouts, so the abstract is the reference.
 
@@ -53,7 +53,7 @@ West and east pins are on M4 and north pins on M5. They are 0.024 um wide and re
    * - Edge
      - Pins
      - Layer
-     - Release 2.0 (layout b11)
+     - Release 2.0 (layout b13)
      - Release 1.2 (layout r14)
    * - west
      - ``s_axis_tdata[511:0]``, ``s_axis_tvalid``
@@ -109,25 +109,28 @@ The abstract blocks M1 to M8 over the whole die, so no top wire passes through t
 Supply
 ------
 
-The supply pins are the block's M9 straps, 1.6 um wide and running over the core height. Each net has one strap every 10.8 um. The 26 VSS straps start at x = 2.28 um and the 25 VDD straps at x = 4.88 um (left edges), 2.6 um east of each VSS strap. The straps are the same in the abstracts of both releases (layouts r14 and b11). M8 and M9 carry only the power grid inside the block.
+The supply pins are the block's M9 straps, 1.6 um wide and running over the core height. Each net has one strap every 10.8 um. The 26 VSS straps start at x = 2.28 um and the 25 VDD straps at x = 4.88 um (left edges), 2.6 um east of each VSS strap. The straps are the same in the abstracts of both releases (layouts r14 and b13). M8 and M9 carry only the power grid inside the block.
 
 The top lands its grid on each strap, either with M9 straps of its grid on the same pitch and offsets, which merge with them, or with vias from the layer above. A copy's x position must then keep the block's straps on the top's 10.8 um grid. Sign-off computes the static drop with all straps held at the supply, so a strap left unfed raises the drop inside the block.
 
 The IR-drop limit is 2.5% per rail inside the block, measured from its M9 pins. The top budgets its drop down to those pins separately, because the two add.
 
-.. list-table:: Static IR drop inside the block (layout b11)
+.. list-table:: Static IR drop inside the block (layout b13)
    :header-rows: 1
 
    * - Rail
-     - so11, 1450 MHz
+     - so15, 1450 MHz
+     - so16, 1.35 GHz
    * - VDD
-     - 1.97% (13.8 mV)
+     - @IR15_VDD@
+     - @IR16_VDD@
    * - VSS
-     - 2.13% (14.9 mV)
+     - @IR15_VSS@
+     - @IR16_VSS@
 
 The worst points lie at macro clock buffers beside the degree macros near the north edge.
 
-Most of the block's power is in its 24 macros. The plan budgets each tile buffer macro at 5.0 mW and each degree macro at 1.5 mW at full rate and 1.35 GHz, 64 mW in all, and 5.38 and 1.62 mW at 1450 MHz, 69.0 mW in all (Forestay-RBP plan, Power grid). On the workload at TT, so11 read 297.3 mW at 1450 MHz, of which 228.3 mW is in the macros' Liberty views and 69.0 mW in the standard cells. The top should budget for each copy the workload power of its grade. The hand-over report Power gives the figures of the latest run.
+Most of the block's power is in its 24 macros. The plan budgets each tile buffer macro at 5.0 mW and each degree macro at 1.5 mW at full rate and 1.35 GHz, 64 mW in all, and 5.38 and 1.62 mW at 1450 MHz, 69.0 mW in all (Forestay-RBP plan, Power grid). On the workload at TT, so15 read 297.3 mW at 1450 MHz, of which 228.3 mW is in the macros' Liberty views and 69.0 mW in the standard cells, and so16 @SO16_TOTAL@ mW at 1.35 GHz, of which @SO16_MACRO@ mW is in the macros and @SO16_POWER_SHORT@ mW in the standard cells. The top should budget for each copy the workload power of its grade. The hand-over report Power gives the figures of the latest run.
 
 Clocks and budgets
 ------------------
@@ -164,16 +167,16 @@ Port budgets count from a reference register near the mean clock arrival at the 
      - 3000, 0
      - 3000, 0
 
-``s_axis_tlast`` gates ``s_axis_tready`` through one gate inside the block, so this path takes both west budgets and 25 ps of uncertainty. That leaves the block 115.7 ps at 1.35 GHz and 64.6 ps at 1450 MHz.
+``s_axis_tlast`` gates ``s_axis_tready`` through one gate inside the block, so this path takes both west budgets and 25 ps of uncertainty. That leaves the block 115.7 ps at 1.35 GHz and 64.6 ps at 1450 MHz. Inside it the path takes 59.3 ps at SS in so15 (setup +5.3 ps at 689.6 ps), through a BUFx3 port buffer, the gate and a BUFx6f output buffer. The input capacitance of ``s_axis_tlast`` is 1.53 fF in the TT model of layout b13 (2.25 fF in b11's).
 
 The top's clock tree delivers ``core_clk`` to the block's pin, and the block's registers then see it after the insertion delay, with the reference register near the mean. The neighbor-search and scatter registers on the stream ports should see the same arrival as the reference register. Timed with the models, the top gets this right by itself, because the setup, hold and clock-to-output arcs count from the clock pin.
 
-.. list-table:: Clock arrival in layout b11 (sign-off run so11 and the project's clock check on the same layout, in ps)
+.. list-table:: Clock arrival in layout b13 (sign-off run so15 and the project's clock check on the same layout, in ps)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean at the registers (so11)
+     - Mean at the registers (so15)
      - Earliest early (check)
      - Latest late (check)
    * - ``core_clk``
@@ -238,7 +241,7 @@ After either reset the register file sends the configuration to the core, and ``
 
 The paths from ``core_rst_n`` inside the block are bounded to one core_clk period of the grade (740.7 or 689.6 ps) by ``set_max_delay -ignore_clock_latency``, with the port taken at the core_clk edge. ``make reset-bound`` times these paths at both periods and writes ``reset_bound_689.6.txt`` and ``reset_bound_740.7.txt`` under ``build/checks/reports``. Each report states how it was timed: the routed and filled database, the functional SDC at SS with the slow derates and the clock tree as built, and the flow's own extraction of that layout from the views stage, with no estimate for a net that the extraction left out.
 
-.. list-table:: Reset bound in layout b11 (``make reset-bound``, slack at SS in ps)
+.. list-table:: Reset bound in layout b13 (``make reset-bound``, slack at SS in ps)
    :header-rows: 1
 
    * - Endpoint
@@ -256,7 +259,7 @@ The timing model does not carry this bound, so the top must time its own reset p
 Crossings
 ---------
 
-Every crossing between ``core_clk`` and ``hclk`` is inside the block. The configuration crosses as held data qualified by a synchronized request, the status counters as snapshots, and the request and acknowledge levels through synchronizers. They are bounded to one core_clk period of the grade and checked by the crossing check of the block's sign-off runs (so11), so the top adds no crossing constraint for them.
+Every crossing between ``core_clk`` and ``hclk`` is inside the block. The configuration crosses as held data qualified by a synchronized request, the status counters as snapshots, and the request and acknowledge levels through synchronizers. They are bounded to one core_clk period of the grade and checked by the crossing check of the block's sign-off runs (so15, so16), so the top adds no crossing constraint for them.
 
 Test
 ----
@@ -267,7 +270,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1, and both clock pins carry the
 
 ASAP7's scan flop shifts out at its inverting output, so a chain inverts once for each flop on it, and the pattern generator must use each chain's parity. The chains are stitched anew for the release 2.0 netlist. The scan chain view lists each chain with its length, lockup latches and parity, and then its cells in shift order.
 
-.. list-table:: Scan chains (layout b11)
+.. list-table:: Scan chains (layout b13, the same as b11)
    :header-rows: 1
 
    * - Chains
@@ -334,11 +337,11 @@ Timing models
 Each timing model is written in a run of its own with only its corner loaded, so that no corner's delays leak into another's view and the fast view carries fast delays. The model is written from the functional SDC without its port drivers (``set_driving_cell`` is left out). The arcs therefore count from the block's pins, and the top's buffers are timed on the top's side. One set of models serves both grades, because their arcs do not depend on the period.
 
 - Delay arcs and checks carry the corner's cell derates (early and late, SS 0.95 and 1.12, TT 0.95 and 1.05, FF 0.91 and 1.05). The top must not derate the model instance again.
-- Setup and hold arcs are tables over clock and data transition, and the input pins carry a max_transition of 85.2 to 90 ps (layout b11). Clock-to-output arcs are tables over clock transition and load, each ending at its pin's max_capacitance. Of the 732 output pins, 394 carry a max_capacitance of 92.16 fF, 314 of 184.32 fF and 24 of 368.64 fF (layout b11).
+- Setup and hold arcs are tables over clock and data transition, and the input pins carry a max_transition of 85.2 to 90 ps (layout b13). Clock-to-output arcs are tables over clock transition and load, each ending at its pin's max_capacitance. Of the 732 output pins, 394 carry a max_capacitance of 92.16 fF, 314 of 184.32 fF and 24 of 368.64 fF (layout b13).
 - The models cover functional mode only. With ``scan_en`` and ``test_mode`` at 0 the scan ports have no arcs. Shift mode is timed at the top with the netlist, the parasitics and the shift SDC.
 - The bound on ``core_rst_n`` is a ``set_max_delay -ignore_clock_latency`` of one core_clk period, which the model does not hold. See Resets.
 
-.. list-table:: Clock pin loads (layout b11)
+.. list-table:: Clock pin loads (layout b13, the same as b11)
    :header-rows: 1
 
    * - Pin
