@@ -147,6 +147,28 @@ detail_route: global_route
 eco: detail_route
 	$(call layout_stage,eco,$(FLOW_DIR)/detail_route.odb,$(SDC) flow/report.tcl $(PENDING_KEYS))
 
+# Bad cases of the ECO stage, each in a folder of its own: a routed database whose ready gate has no
+# port buffer must stop the stage, and a slower port buffer (BUFx4, which with the stage's other two
+# changes read -6.7 ps in the trial) must fail its port-path check.
+ECO_BAD_DIR := build/eco_bad
+.PHONY: eco-bad
+eco-bad: detail_route
+	@rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)/unbuffered $(ECO_BAD_DIR)/slower
+	@ECO_BAD_FROM=$(FLOW_DIR) ECO_BAD_TO=$(ECO_BAD_DIR)/unbuffered $(PNR) tests/cases/eco/unbuffered_gate.tcl \
+		> $(ECO_BAD_DIR)/unbuffered/edit.log 2>&1 || { tail -5 $(ECO_BAD_DIR)/unbuffered/edit.log; exit 1; }
+	@if FLOW_DIR=$(ECO_BAD_DIR)/unbuffered $(PNR) flow/eco.tcl > $(ECO_BAD_DIR)/unbuffered/eco.log 2>&1; then \
+		echo "eco: the stage ran on a gate without its port buffer" >&2; exit 1; fi
+	@grep -q "the gate's A1 is not driven by a port buffer" $(ECO_BAD_DIR)/unbuffered/eco.log || \
+		{ tail -5 $(ECO_BAD_DIR)/unbuffered/eco.log; echo "eco: stopped for another reason" >&2; exit 1; }
+	@echo "eco: stopped on the gate without its port buffer, as it must"
+	@cp $(FLOW_DIR)/detail_route.odb $(ECO_BAD_DIR)/slower/detail_route.odb
+	@if FLOW_DIR=$(ECO_BAD_DIR)/slower ECO_PORT_BUFFER_MASTER=BUFx4_ASAP7_75t_SL $(PNR) flow/eco.tcl \
+		> $(ECO_BAD_DIR)/slower/eco.log 2>&1; then echo "eco: the port-path check passed a slower buffer" >&2; exit 1; fi
+	@grep -q "FLOW FAIL: flow-eco-port-path" $(ECO_BAD_DIR)/slower/eco.log || \
+		{ tail -5 $(ECO_BAD_DIR)/slower/eco.log; echo "eco: failed for another reason" >&2; exit 1; }
+	@grep "^eco: port path" $(ECO_BAD_DIR)/slower/eco.log
+	@echo "eco: the port-path check failed on the slower buffer, as it must"
+
 fill: eco
 	$(call layout_stage,fill,$(FLOW_DIR)/eco.odb)
 

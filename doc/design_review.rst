@@ -336,7 +336,7 @@ Speed grade plan (release 2.0):
 - S3: ``make unit-formatter`` passes under random, long and single-cycle stalls at 16 and 32 keys, and its bad cases fail. In the trial the ``m_axis_tready`` endpoints went from 563 failing at -57.5 ps after the tree (run t1) to 34 at -15.8 ps (b1), which repair at global route closed. In so11 and so15 no ``m_axis_tready`` path is among the worst at SS (``runs/t1_trial_689.rst``).
 - S4: the endpoint table of ``runs/t1_trial_689.rst`` gives each cause with its cost before the fix and its figure after.
 - S5: both configurations carry the goals and budgets on cells, area and power. so15 and so16 read the same final DEF (sha256 1b6aa6953ed4, layout b13), as so11 and so12 did before the ECO (f2995459d8da, b11).
-- V6: the README names 2d65d3c as release 1.2 with its clean-checkout run. @V6_RESULT@
+- V6: the README names 2d65d3c as release 1.2 with its clean-checkout run. Release 2.0's ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean checkout of e266e5b with an empty build folder ran every step in 2 h 44 min 10 s (so13, so14). It rebuilt b13 (final DEF 1b6aa6953ed4, as in the working build), every own check passed but the drop-in check, which ``signoff/pending`` lists, and both sign-off runs failed only on ``rebuilt`` besides the listed items, since that commit still held b11's views; b13's views, equal to that build's byte for byte, were committed next. The lock check was not applicable there, the clone lying outside the project's folder. The release commit's own clean-checkout run was not made; so15 and so16 in the working build are the release's record.
 - V7: ``doc/layout_eco.png`` is drawn again from eco1-H and shows 209 added cells.
 - V8: as S3.
 - V9: the ECO's steps of release 1.2 left CI, and the ECO stage of release 2.0 (``flow/eco.tcl``, about 5 min) is part of the flow through fill. ``.ci/run`` with an empty HOME, in a fresh clone of commit e266e5b whose ``build`` linked to an empty folder of its own, passed 11 of 11 steps in 36 min 24 s, and in 14 min 56 s when run again on the same folder, both while a sign-off run of the clean-checkout ``make signoff`` (so13, then so14) shared the machine at ``-j 4``. From an empty folder the stages of the tree, global route, detailed route and ECO took 21 min 34 s, which holds CI above the 30 minutes aimed at whenever a change reaches synthesis or the layout. Warm, the lock, design, bench, coverage and mutants of the 1450 MHz configuration took about 5 min and the two early runs about 6 min.

@@ -122,15 +122,15 @@ The IR-drop limit is 2.5% per rail inside the block, measured from its M9 pins. 
      - so15, 1450 MHz
      - so16, 1.35 GHz
    * - VDD
-     - @IR15_VDD@
-     - @IR16_VDD@
+     - 1.97% (13.8 mV)
+     - 1.84% (12.9 mV)
    * - VSS
-     - @IR15_VSS@
-     - @IR16_VSS@
+     - 2.13% (14.9 mV)
+     - 1.98% (13.9 mV)
 
 The worst points lie at macro clock buffers beside the degree macros near the north edge.
 
-Most of the block's power is in its 24 macros. The plan budgets each tile buffer macro at 5.0 mW and each degree macro at 1.5 mW at full rate and 1.35 GHz, 64 mW in all, and 5.38 and 1.62 mW at 1450 MHz, 69.0 mW in all (Forestay-RBP plan, Power grid). On the workload at TT, so15 read 297.3 mW at 1450 MHz, of which 228.3 mW is in the macros' Liberty views and 69.0 mW in the standard cells, and so16 @SO16_TOTAL@ mW at 1.35 GHz, of which @SO16_MACRO@ mW is in the macros and @SO16_POWER_SHORT@ mW in the standard cells. The top should budget for each copy the workload power of its grade. The hand-over report Power gives the figures of the latest run.
+Most of the block's power is in its 24 macros. The plan budgets each tile buffer macro at 5.0 mW and each degree macro at 1.5 mW at full rate and 1.35 GHz, 64 mW in all, and 5.38 and 1.62 mW at 1450 MHz, 69.0 mW in all (Forestay-RBP plan, Power grid). On the workload at TT, so15 read 297.3 mW at 1450 MHz, of which 228.3 mW is in the macros' Liberty views and 69.0 mW in the standard cells, and so16 277.0 mW at 1.35 GHz, of which 212.6 mW is in the macros and 64.4 mW in the standard cells. The top should budget for each copy the workload power of its grade. The hand-over report Power gives the figures of the latest run.
 
 Clocks and budgets
 ------------------
@@ -248,8 +248,8 @@ The paths from ``core_rst_n`` inside the block are bounded to one core_clk perio
      - 689.6 ps
      - 740.7 ps
    * - ``s_axis_tready``, after its 300 ps output budget (the worst)
-     - 86.5
-     - 137.6
+     - 87.5
+     - 138.6
    * - worst register, ``u_tile_planner.divisor_inverse[12]``
      - 115.1
      - 166.2

@@ -3,7 +3,7 @@ Release 2.0
 
 Release 2.0 of Forestay-RBP is a new base for two speed grades. It carries the function of release 1.2 (the reserved input index 0x1FFF_FFFF is dropped by the record checks) in ``rtl/``, ``model/`` and ``tb/``, and one layout is closed at a ``core_clk`` period of 689.6 ps (1450 MHz) and signed off at 689.6 ps and at 740.7 ps (1.35 GHz). Throughput and latency in core cycles are those of release 1.2: 256 cycles a tile and at most 48 cycles from a tile's accepted last beat to its first output beat.
 
-The block is **not signed off**. The whole sign-off runs so15 of the 1450 MHz configuration and so16 of the 1.35 GHz configuration, on the same final DEF of layout b13, end in SIGNOFF OPEN (@SO15_PASSED@ passed in each; open: drc, goals; not applicable: frozen, antenna, levels, faults, record). Layout b13 is layout b11 with one ECO on the port-to-port path ``s_axis_tlast`` to ``s_axis_tready``, which took setup at SS at 689.6 ps from +3.3 ps (so11) to +5.3 ps, inside the +5.0 ps that this release keeps (``runs/b12_port_eco.rst``). The pins of the abstract are not release 1.2's, so the block is not yet a drop-in for it. Earlier runs: so11 and so12 on layout b11 (``runs/so11_so12_signoff.rst``), and so13 and so14, the clean-checkout run of ``make signoff`` (``runs/so13_so16_signoff.rst``).
+The block is **not signed off**. The whole sign-off runs so15 of the 1450 MHz configuration and so16 of the 1.35 GHz configuration, on the same final DEF of layout b13, end in SIGNOFF OPEN (27 passed in each; open: drc, goals; not applicable: frozen, antenna, levels, faults, record). Layout b13 is layout b11 with one ECO on the port-to-port path ``s_axis_tlast`` to ``s_axis_tready``, which took setup at SS at 689.6 ps from +3.3 ps (so11) to +5.3 ps, inside the +5.0 ps that this release keeps (``runs/b12_port_eco.rst``). The pins of the abstract are not release 1.2's, so the block is not yet a drop-in for it. Earlier runs: so11 and so12 on layout b11 (``runs/so11_so12_signoff.rst``), and so13 and so14, the clean-checkout run of ``make signoff`` (``runs/so13_so16_signoff.rst``).
 
 What changed
 ------------
@@ -45,11 +45,11 @@ Figures
    * - Setup at SS, mode func
      - slack at least 0; kept at +5.0 ps at 689.6 ps
      - +5.3 ps
-     - @SO16_SETUP@
+     - +56.4 ps
    * - Hold at FF
      - slack at least 0; kept at +6.0 ps
      - +6.3 ps
-     - @SO16_HOLD@
+     - +6.3 ps
    * - Throughput and latency
      - 256 cycles a tile, 48 cycles
      - 256, 24
@@ -57,7 +57,7 @@ Figures
    * - Static IR drop
      - 2.5% per rail
      - 2.13%
-     - @SO16_IR@
+     - 1.98% (13.9 mV)
    * - Placed cells
      - goal 92,000, budget 105,000
      - 97,623
@@ -69,22 +69,22 @@ Figures
    * - Standard-cell power at TT at the grade's clock
      - goal 68.7 and 64.0 mW, budget 72.0 and 67.0 mW
      - 68.99 mW
-     - @SO16_POWER@
+     - 64.39 mW
    * - DRC
      - no marker
      - 86 M4.S.2 in the macro abstract (``tool:``)
      - 86 M4.S.2 in the macro abstract (``tool:``)
    * - Reset bound of ``core_rst_n`` (own check)
      - slack at least 0
-     - @RB689@ ps at 689.6 ps
-     - @RB740@ ps at 740.7 ps
+     - +87.5 ps at 689.6 ps
+     - +138.6 ps at 740.7 ps
    * - Data and clock transition at SS (own check)
      - 90 ps, 50 ps
-     - @TRANS_DATA@ ps, @TRANS_CLOCK@ ps
+     - 66.7 ps, 49.8 ps
      - the same layout
    * - SLVT share (own check)
      - at most 32%
-     - @SLVT@
+     - 18.7%
      - the same layout
 
 The own checks ran on b13 in the clean-checkout run of ``make signoff`` (so13 and so14).

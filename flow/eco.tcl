@@ -22,6 +22,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 file mkdir $work/reports
 
 set port_buffer_master BUFx3_ASAP7_75t_SL
+# Only the stage's bad case (make eco-bad) names another master, to see the port-path check fail.
+if {[info exists ::env(ECO_PORT_BUFFER_MASTER)]} { set port_buffer_master $::env(ECO_PORT_BUFFER_MASTER) }
 set ingest_buffer_master BUFx2_ASAP7_75t_SL
 
 # THE PATH'S CELLS

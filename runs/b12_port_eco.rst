@@ -88,3 +88,8 @@ The sign-off's ``tool:`` row
 ``signoff run signoff/forestay_rbp_1450.toml --only drc`` (signoff 1.6d, run drc_retry, 16 min) on b11's final DEF read the same 86 M4.S.2 markers inside the abstract of ``fakeram_256x128`` as so11, and no other marker, so the row stays in ``signoff/pending``.
 
 In the run table, the rows of b12 and b13 give the ``eco`` stage's figures in the flow's terms, and ``check_slack_before_ps`` and ``check_slack_after_ps`` give sign-off's setup at SS on the port path in so11 and after the ECO.
+
+Bad cases of the stage
+----------------------
+
+``make eco-bad THREADS=8`` on b13's routed database: with the ready gate's A1 moved onto ``s_axis_tlast`` itself, the stage stopped with "the gate's A1 is not driven by a port buffer"; with a BUFx4 as the input port buffer in place of the BUFx3, the port path read -6.8 ps in the flow's terms against -6.7 ps in the trial, and the stage failed on ``flow-eco-port-path``. Run again after the bad case was added to it, the stage wrote the same database as before, so fill, GDS and views were kept.

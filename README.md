@@ -2,59 +2,59 @@
 
 Forestay-RBP is the sparse-convolution rulebook partitioner of a lidar 3D-detection accelerator, which carries four of them. It takes the pair stream of the neighbor-search unit on its west edge (AXI4-Stream, 512 bits, eight 64-bit pair records a beat), holds one tile of up to 2,048 pairs in a ping-pong buffer while the next one arrives, counts the work of each kernel offset and the degree of each output voxel, plans equal-work tiles, and sends the pairs east to the gather-GEMM-scatter engine, reordered in windows of 16 records so that every output beat addresses eight different scatter-add banks. A 32-bit AHB-Lite register file holds its configuration and counters.
 
-It is one flat ASAP7 block of 97,623 placed cells and 24 SRAM macros (run b11), closed at a `core_clk` period of 689.6 ps (1450 MHz) on a derived automotive set-up (AEC-Q100 Grade 1, aging derates, tightened transitions), and signed off on the same layout at 740.7 ps (1.35 GHz) as well.
+It is one flat ASAP7 block of 97,623 placed cells and 24 SRAM macros (run b13), closed at a `core_clk` period of 689.6 ps (1450 MHz) on a derived automotive set-up (AEC-Q100 Grade 1, aging derates, tightened transitions), and signed off on the same layout at 740.7 ps (1.35 GHz) as well.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run b11, drawn by `scripts/picture.py` from its detailed-route DEF: buffer macros along the south edge, degree macros along the north edge, the M8 and M9 grid over the cells. `doc/placement_units.png` shows the same layout's cells by unit (`scripts/picture_units.py`).
+The routed layout of run b13, drawn by `scripts/picture.py` from its DEF after the ECO stage, before fill: buffer macros along the south edge, degree macros along the north edge, the M8 and M9 grid over the cells. `doc/placement_units.png` shows the same layout's cells by unit (`scripts/picture_units.py`, from b13's final DEF).
 
 ## Status
 
-This is **release 2.0** (`doc/release-2.0.rst`), a new base with the function of release 1.2 for two speed grades. The RTL is frozen at commit fd95265: a later change needs a reason from a report, a review or a failing test. The figures below come from the whole sign-off runs so11 (`signoff/forestay_rbp_1450.toml`, 1450 MHz) and so12 (`signoff/forestay_rbp.toml`, 1.35 GHz) on the same final DEF of run b11 (sha256 f2995459d8da), and from the project's own checks on that layout. Both runs were made in the working build of the flow of commit a7ec3a2, not from a clean checkout (see Building and testing).
+This is **release 2.0** (`doc/release-2.0.rst`), a new base with the function of release 1.2 for two speed grades. The RTL is frozen at commit fd95265: a later change needs a reason from a report, a review or a failing test. Layout b13 is layout b11 with one ECO on its routed database, on the port path from `s_axis_tlast` to `s_axis_tready` (`runs/b12_port_eco.rst`). The figures below come from the whole sign-off runs so15 (`signoff/forestay_rbp_1450.toml`, 1450 MHz) and so16 (`signoff/forestay_rbp.toml`, 1.35 GHz) on the same final DEF of run b13 (sha256 1b6aa6953ed4), and from the project's own checks on that layout in the clean-checkout run of `make signoff` (see Releases).
 
-The block is **not signed off**. so11 passed every check but drc and goals and ended in SIGNOFF FAIL, on two faults of the project that were mended after it: it read the pending list of release 1.2, which did not name the new configurations' `tool:` item, and the configurations gave the power budget a second formula under the goal's name (`runs/so11_so12_signoff.rst`). so12 ran on the same final DEF with the mended list and configuration and ended in SIGNOFF OPEN (27 passed; open: drc, goals; not applicable: frozen, antenna, levels, faults, record). Setup at SS at 689.6 ps is +3.3 ps, short of the +5.0 ps that this release keeps, and the abstract's signal pins are not release 1.2's.
+The block is **not signed off**: both runs end in SIGNOFF OPEN, with only the `tool:` item of the DRC check and the goals carried from release 1.1 open (27 passed in each; not applicable: frozen, antenna, levels, faults, record). Setup at SS at 689.6 ps is +5.3 ps, inside the +5.0 ps that this release keeps by 0.3 ps, and the abstract's signal pins are not release 1.2's.
 
-### 1450 MHz grade (so11)
+### 1450 MHz grade (so15)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, aging derates, mode func | 689.6 ps, setup and hold slack at least 0; this release keeps setup at SS at least +5.0 ps and hold at FF at least +6.0 ps | setup +3.3 ps at SS on `s_axis_tlast` to `s_axis_tready` (margin missed by 1.7 ps), hold +6.3 ps at FF | so11 |
-| hclk, mode shift | 2.5 ns, scan_clk 10 ns | met at every corner | so11 |
-| Throughput, back-to-back full tiles | 256 cycles a tile | 256 | so11 bench |
-| Latency, last input beat to first output beat | 48 cycles | 24 | so11 bench |
-| Max transition, data | 90 ps | met at every corner; 66.7 ps at SS (own check) | so11, own check |
-| Clock transition | 50 ps | 33.5 ps at the registers at TT; 49.8 ps on every clock-network pin at SS (own check) | so11, own check |
+| core_clk at SS, 0.63 V, 100 C, aging derates, mode func | 689.6 ps, setup and hold slack at least 0; this release keeps setup at SS at least +5.0 ps and hold at FF at least +6.0 ps | setup +5.3 ps at SS on `s_axis_tlast` to `s_axis_tready` (+3.3 ps in so11 before the ECO), hold +6.3 ps at FF | so15 |
+| hclk, mode shift | 2.5 ns, scan_clk 10 ns | met at every corner | so15 |
+| Throughput, back-to-back full tiles | 256 cycles a tile | 256 | so15 bench |
+| Latency, last input beat to first output beat | 48 cycles | 24 | so15 bench |
+| Max transition, data | 90 ps | met at every corner; 66.7 ps at SS (own check) | so15, own check |
+| Clock transition | 50 ps | 33.5 ps at the registers at TT; 49.8 ps on every clock-network pin at SS (own check) | so15, own check |
 | Clock trunk nets on M6 and M7 | all, pin access aside | all 922 | own check |
 | SLVT share | at most 32% of instances | 18.7% | own check |
-| Static IR drop | 2.5% per rail | 2.13% (14.9 mV) | so11 |
-| DRC | no marker | 86 M4.S.2 between pins and rails inside the tile buffer macro's abstract (`tool:`), no other; the stand-in passes | so11, own check |
-| Routing, LVS, equivalence, crossings, gate-level simulation | pass | pass | so11 |
-| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100%, control mutants 95% (19 of 20) | so11 |
-| Reset bound of `core_rst_n` | slack at least 0 at one period | +86.5 ps at 689.6 ps | own check |
-| Placed cells | goal 92,000, budget 105,000, ceiling 164,000 | 97,623: goal open, budget met | so11 |
-| Cell area | goal 16,200 um2, budget 18,700 um2 | 17,529.6 um2: goal open, budget met | so11 |
-| Standard-cell power at the workload, TT, 1.45 GHz | goal 68.7 mW, budget 72.0 mW | 68.99 mW (clock 15.88, sequential 30.66, combinational 22.45): goal open, budget met | so11 |
-| Outline | release 1.2's, die at most 47,813 um2 | die 275.832 x 172.260 um (47,515 um2) | so11, own check |
+| Static IR drop | 2.5% per rail | 2.13% (14.9 mV) | so15 |
+| DRC | no marker | 86 M4.S.2 between pins and rails inside the tile buffer macro's abstract (`tool:`), no other; the stand-in passes | so15, own check |
+| Routing, LVS, equivalence, crossings, gate-level simulation | pass | pass | so15 |
+| Coverage and mutants | 90% lines and branches | 100% and 100%; mutants 100%, control mutants 95% (19 of 20) | so15 |
+| Reset bound of `core_rst_n` | slack at least 0 at one period | +87.5 ps at 689.6 ps | own check |
+| Placed cells | goal 92,000, budget 105,000, ceiling 164,000 | 97,623: goal open, budget met | so15 |
+| Cell area | goal 16,200 um2, budget 18,700 um2 | 17,529.5 um2: goal open, budget met | so15 |
+| Standard-cell power at the workload, TT, 1.45 GHz | goal 68.7 mW, budget 72.0 mW | 68.99 mW (clock 15.88, sequential 30.66, combinational 22.45): goal open, budget met | so15 |
+| Outline | release 1.2's, die at most 47,813 um2 | die 275.832 x 172.260 um (47,515 um2) | so15, own check |
 | Drop-in for release 1.2 | outline, pins, shapes, layers, order, supply pins as release 1.2 | outline, pin names, layers, edges and supply pins kept; 1,291 of 1,321 signal pin shapes moved: open | own check |
-| Densest placed region | about 55% (check: 58%) | 61%, mean 52%: open | floorplan check on b11 |
+| Densest placed region | about 55% (check: 58%) | 61%, mean 52%: open | floorplan check on b13's placement (equal to b11's) |
 | Scan | 16 balanced chains | 16 chains of 1,713 to 1,714 flops, shift simulation passes | own check |
 
-### 1.35 GHz grade (so12)
+### 1.35 GHz grade (so16)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, aging derates, mode func | 740.7 ps, setup and hold slack at least 0 | setup +54.4 ps at SS (s_axis_tlast to s_axis_tready), hold +6.3 ps at FF | so12 |
-| hclk, mode shift | 2.5 ns, scan_clk 10 ns | met at every corner | so12 |
-| Throughput and latency | 256 cycles a tile, 48 cycles | 256, 24 | so12 bench |
-| Static IR drop | 2.5% per rail | 1.98% (13.9 mV) | so12 |
-| DRC | no marker | 86 M4.S.2 in the tile buffer macro's abstract (`tool:`) | so12 |
-| Reset bound of `core_rst_n` | slack at least 0 at one period | +137.6 ps at 740.7 ps | own check |
-| Placed cells, cell area | goals 92,000 and 16,200 um2, budgets 105,000 and 18,700 um2 | 97,623 and 17,529.6 um2: goals open, budgets met | so12 |
-| Standard-cell power at the workload, TT, 1.35 GHz | goal 64.0 mW, budget 67.0 mW | 64.39 mW (clock 14.82, sequential 28.60, combinational 20.97): goal open, budget met | so12 |
+| core_clk at SS, 0.63 V, 100 C, aging derates, mode func | 740.7 ps, setup and hold slack at least 0 | setup +56.4 ps at SS (s_axis_tlast to s_axis_tready), hold +6.3 ps at FF | so16 |
+| hclk, mode shift | 2.5 ns, scan_clk 10 ns | met at every corner | so16 |
+| Throughput and latency | 256 cycles a tile, 48 cycles | 256, 24 | so16 bench |
+| Static IR drop | 2.5% per rail | 1.98% (13.9 mV) | so16 |
+| DRC | no marker | 86 M4.S.2 in the tile buffer macro's abstract (`tool:`) | so16 |
+| Reset bound of `core_rst_n` | slack at least 0 at one period | +138.6 ps at 740.7 ps | own check |
+| Placed cells, cell area | goals 92,000 and 16,200 um2, budgets 105,000 and 18,700 um2 | 97,623 and 17,529.5 um2: goals open, budgets met | so16 |
+| Standard-cell power at the workload, TT, 1.35 GHz | goal 64.0 mW, budget 67.0 mW | 64.39 mW (clock 14.82, sequential 28.60, combinational 20.97): goal open, budget met | so16 |
 
 The other targets of the 1450 MHz table are figures of the layout and hold at 1.35 GHz as they stand there.
 
-Open, each in `signoff/pending` or in the release notes: the M4 spacing markers inside the tile buffer macro's abstract (`tool:`, for both configurations, with `make check-macro-pin-spacing` standing in); the goals carried from release 1.1 on cells, area and power (the grade's budgets pass); the +5.0 ps setup margin at 689.6 ps (+3.3 ps); the drop-in, since the pin placer places the signal pins for the new netlist after three kinds of attempt with release 1.2's pins (`runs/t1_trial_689.rst`); the densest placed region (61%); the flow's own port-path figures; and `make signoff` from a clean checkout and CI's time, which were not run. The integration notes are in `doc/integration.rst`, the hand-over reports of so11 in `doc/reports`, and the trial with its endpoint table in `runs/t1_trial_689.rst`.
+Open, each in `signoff/pending` or in the release notes: the M4 spacing markers inside the tile buffer macro's abstract (`tool:`, for both configurations, tried again with signoff 1.6d, with `make check-macro-pin-spacing` standing in); the goals carried from release 1.1 on cells, area and power (the grade's budgets pass); the drop-in, since the pin placer places the signal pins for the new netlist after three kinds of attempt with release 1.2's pins (`runs/t1_trial_689.rst`); the densest placed region (61%); and the flow's own port-path figures. The setup margin of +5.0 ps at 689.6 ps is met with 0.3 ps to spare, on the one port-to-port path. The integration notes are in `doc/integration.rst`, the hand-over reports of so15 in `doc/reports`, the trial with its endpoint table in `runs/t1_trial_689.rst`, and the ECO in `runs/b12_port_eco.rst`.
 
 ## Releases
 
@@ -69,20 +69,22 @@ make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
 | Release | Commit | Layout | Sign-off run | Notes |
 |---|---|---|---|---|
-| 2.0 | the commit that carries this README (flow of a7ec3a2, RTL of fd95265) | b11 | so11 (1450 MHz), so12 (1.35 GHz), from the working build | `doc/release-2.0.rst` |
+| 2.0 | the commit that carries this README (flow of e266e5b, RTL of fd95265) | b13 | so15 (1450 MHz), so16 (1.35 GHz), in the working build; `make signoff` of e266e5b from a clean checkout (so13, so14) | `doc/release-2.0.rst` |
 | 1.2 | 2d65d3c (the layout of f5da438, with the macro spacing stand-in reading the ECO's own run) | r14 with ECO eco1-H | so10; `make signoff` of 2d65d3c from a clean checkout (design review, V6) | `doc/release-1.2.rst` |
 | 1.1 | 8b4a5ed | r14 | so9 | `doc/release-1.1.rst` |
 | 1.0 | 1d7bb06 | r10 | so5, so6 | `doc/release-1.0.rst` |
 
-At the commit of each release, `make signoff` runs that release's configurations. Release 1.2 is named by 2d65d3c and not by f5da438: `make signoff` of f5da438 exited 2 in so10, since its macro spacing stand-in read release 1.1's marker list. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout of 2d65d3c with an empty build folder ran every step in 1 h 49 min (design review, V6): final DEFs 35d1f22895a7 (r14) and e68891a54706 (eco1-H), SIGNOFF OPEN with 28 passed, open only on the `tool:` item and the three carried goals, and every own check passed. Its lock check compares the limits, testbench and model of that time, and the testbench and model of release 1.2 are now the locked ones. The views of release 1.2 are in `views/release-1.2`, and its picture, drawn from run eco1-H, is `doc/layout_eco.png`. Release 2.0's `make signoff` from a clean checkout was not run in this release's work, so it is not yet shown to run every step.
+At the commit of each release, `make signoff` runs that release's configurations. Release 1.2 is named by 2d65d3c and not by f5da438: `make signoff` of f5da438 exited 2 in so10, since its macro spacing stand-in read release 1.1's marker list. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout of 2d65d3c with an empty build folder ran every step in 1 h 49 min (design review, V6): final DEFs 35d1f22895a7 (r14) and e68891a54706 (eco1-H), SIGNOFF OPEN with 28 passed, open only on the `tool:` item and the three carried goals, and every own check passed. Its lock check compares the limits, testbench and model of that time, and the testbench and model of release 1.2 are now the locked ones. The views of release 1.2 are in `views/release-1.2`, and its picture, drawn from run eco1-H, is `doc/layout_eco.png`.
+
+Release 2.0's `make signoff THREADS=8 SIGNOFF_FLAGS=--record` ran every step in a clean checkout of e266e5b with an empty build folder, in 2 h 44 min 10 s (runs so13 and so14, `runs/so13_so16_signoff.rst`). It rebuilt layout b13 from synthesis, with the final DEF 1b6aa6953ed4 and views equal byte for byte to the working build's, and every own check, view check, equivalence and reset bound passed, with the drop-in check failing as `signoff/pending` lists it. Both sign-off runs ended in SIGNOFF FAIL with 25 passed, failed on `rebuilt` alone besides the listed drc and goals: at e266e5b the committed views were still b11's, and b13's views were committed next (5d19f0f). Their lock check was not applicable, since the clone lay outside the project's folder and found no locked files beside it. The whole runs so15 and so16 in the working build, on the same final DEF with the committed views, are the release's sign-off record; a clean-checkout run of the release commit itself was not made.
 
 ## Building and testing
 
 The design needs the installed tools only: the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout and Verilator, and the ASAP7 platform under `$FLOW_HOME`. Make `build` a link to a folder under `/var/cache` first; finished stages are kept there and redone only when the content of their inputs changes. A stage's stamp holds its command line, so give every run `THREADS=8`.
 
-`make signoff` rebuilds the base, runs the whole sign-off of the 1450 MHz configuration and then of the 1.35 GHz configuration, and then the project's checks, the view checks (the drop-in check among them), equivalence and the reset bound at both periods. Its parts took: the flow through fill 21 min 11 s (run b11), GDS and views 3 min 43 s, so11 37 min 48 s and so12 41 min 59 s with `-j 8`, and the project's checks about 20 min beside them. `make signoff` as one command from a clean checkout was not timed in this release's work.
+`make signoff` rebuilds the base, runs the whole sign-off of the 1450 MHz configuration and then of the 1.35 GHz configuration, each with `-j 4`, and then the project's checks, the view checks (the drop-in check among them), equivalence and the reset bound at both periods. From a clean checkout of e266e5b with an empty build folder it took 2 h 44 min 10 s: the flow from the automotive set-up to the views 30 min 56 s, so13 54 min 41 s, so14 52 min 30 s, and the checks, view checks, equivalence and reset bound 25 min 45 s, with CI running beside the two sign-off runs. In the working build, with `-j 8`, so15 took 35 min 47 s and so16 34 min 18 s.
 
-CI (`.ci/run`) runs `make ci` and links `build` to a folder of its own, `/var/cache/forestay_rbp/ci-build`, which no working checkout uses. Its steps are the lock and design checks of both configurations, the bench, mutants and coverage of the 1450 MHz one, the unit tests and their bad cases, the flow at full size through detailed routing and fill, equivalence of the netlist with the RTL and its bad case, the early sign-off of both configurations on the placed DEF, and the floorplan check with its bad case. Without the ECO's edit and route of release 1.2 (21 min of its 40 min warm run), the flow through fill (21 min in b11) and the RTL checks (about 15 min) hold CI above the 30 minutes aimed at when a change reaches synthesis. A landing that changes no input of the layout stages reuses them. CI's own time from an empty and from a warm folder was not measured in this release's work.
+CI (`.ci/run`) runs `make ci` and links `build` to a folder of its own, `/var/cache/forestay_rbp/ci-build`, which no working checkout uses. Its steps are the lock and design checks of both configurations, the bench, mutants and coverage of the 1450 MHz one, the unit tests and their bad cases, the flow at full size through detailed routing, the ECO stage and fill, equivalence of the netlist with the RTL and its bad case, the early sign-off of both configurations on the placed DEF, and the floorplan check with its bad case. With an empty HOME in a fresh clone of e266e5b, from an empty build folder, it passed 11 of 11 steps in 36 min 24 s, and 14 min 56 s when run again on the same folder, both beside a sign-off run of the clean-checkout `make signoff` at `-j 4` (design review, V9). From an empty folder the tree, global route, detailed route and ECO stages take 21 min 34 s of it, and hold CI above the 30 minutes aimed at when a change reaches synthesis or the layout. A landing that changes no input of the layout stages reuses them, and then CI's time is that of the RTL checks and the early runs.
 
 | Command | What it does |
 |---|---|
@@ -93,6 +95,7 @@ CI (`.ci/run`) runs `make ci` and links `build` to a folder of its own, `/var/ca
 | `make views-checks` | The timing models against the flat block, the abstract against the DEF, and the drop-in check of the abstract against release 1.2's |
 | `make reset-bound` | The `core_rst_n` bound at 689.6 ps and at 740.7 ps, timed one way and stated in each report; `reset-bound-bad` fails on a late arrival |
 | `make unit-tests`, `make unit-tests-bad` | The unit tests of the degree counters, planner, output formatter and credit loop, and the ping-pong bench, then their bad cases |
+| `make eco-bad` | The bad cases of the ECO stage: a routed database whose ready gate lost its port buffer must stop it, and a slower port buffer must fail its port-path check |
 | `make floorplan-check` | Outline, macro rows, channels, densest placed region and scan chains of the placed DEF |
 
 ## Where things are
