@@ -193,24 +193,36 @@ early: place
 early-1450: place
 	signoff run $(SIGNOFF_CONFIG_1450) --early $(FLOW_DIR)/place.def --out build/signoff/$(DESIGN)_1450.early
 
-# A failing check passes only while signoff/pending lists the key floorplan-check.
+# The script exits 3 when the densest placed region is its only miss, and only that passes, while
+# signoff/pending lists the key floorplan-check-density. The routing layers are checked when the
+# DEF holds wires (FLOORPLAN_DEF=$(FLOW_DIR)/final.def).
+FLOORPLAN_DEF ?= $(FLOW_DIR)/place.def
+FLOORPLAN_REPORT ?= $(FLOW_DIR)/reports/floorplan_check.txt
 floorplan-check: place
-	@CHECK_DEF=$(FLOW_DIR)/place.def CHECK_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt \
+	@mkdir -p $(dir $(FLOORPLAN_REPORT))
+	@CHECK_DEF=$(FLOORPLAN_DEF) CHECK_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/floorplan_check.tcl \
-		> $(FLOW_DIR)/reports/floorplan_check.txt 2>&1; status=$$?; \
-	grep -E "^(FAIL|  |floorplan check)" $(FLOW_DIR)/reports/floorplan_check.txt; \
-	if [ $$status -ne 0 ]; then \
-		if grep -qs "^floorplan-check " signoff/pending; then echo "floorplan-check: failing, listed in signoff/pending"; \
-		else exit 1; fi; \
-	fi
+		> $(FLOORPLAN_REPORT) 2>&1; status=$$?; \
+	grep -E "^(FAIL|CHECK|  |floorplan check)" $(FLOORPLAN_REPORT); \
+	case $$status in \
+		0) ;; \
+		3) if grep -qs "^floorplan-check-density " signoff/pending; then \
+			echo "floorplan-check: only the region density fails, listed in signoff/pending"; \
+		else exit 1; fi;; \
+		*) echo "floorplan-check: exit $$status, see $(FLOORPLAN_REPORT)"; exit 1;; \
+	esac
 
-# A placed layout spoiled by the kept bad case must fail the check.
+# A placed layout spoiled by the kept bad case must fail on each figure that the case spoils.
+FLOORPLAN_BAD_FIGURES := macro_orientation macro_places macro_fixed pin_sides scan_chains
 floorplan-check-bad: place
-	@if CHECK_DEF=$(FLOW_DIR)/place.def CHECK_EDIT=tests/cases/floorplan_bad.tcl \
+	@missed=""; for figure in $(FLOORPLAN_BAD_FIGURES); do \
+		CHECK_DEF=$(FLOW_DIR)/place.def CHECK_EDIT=tests/cases/floorplan_bad.tcl \
 		CHECK_CHAINS=tests/cases/floorplan_bad_chains.txt \
-		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/floorplan_check.tcl; then \
-		echo "floorplan check passed a bad floorplan" >&2; exit 1; \
-	else echo "floorplan check failed the bad floorplan, as it must"; fi
+		checks/expect_fail.sh $(FLOW_DIR)/reports/floorplan_bad/$$figure.log $$figure \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/floorplan_check.tcl \
+		|| missed="$$missed $$figure"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "floorplan-check-bad: not seen to fail on$$missed"; exit 1; fi
 
 # The routed layout after its ECO, before fill.
 picture: eco

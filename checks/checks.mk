@@ -141,10 +141,14 @@ check-clock-layers:
 	@$(CHECK_RUN) $(CHECK_REPORTS)/clock_layers.log $(PYTHON) checks/clock_layers.py --def $(ROUTED_DEF) \
 		--lef $(CELL_LEFS) --report $(CHECK_REPORTS)/clock_layers.rpt
 
+# A trunk on M4 between buffers, and one into a clock gate.
 check-clock-layers-bad:
 	@$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/clock_layers.log clock_trunk_nets_off_layers \
 		$(PYTHON) checks/clock_layers.py --def $(CASES)/clock_trunk_on_m4.def \
 		--lef $(CELL_LEFS) --report $(CHECKS_DIR)/bad/clock_layers.rpt
+	@$(CHECK_EXPECT_FAIL) $(CHECKS_DIR)/bad/clock_gate_layers.log clock_trunk_nets_off_layers \
+		$(PYTHON) checks/clock_layers.py --def $(CASES)/clock_gate_net_on_m4.def \
+		--lef $(CELL_LEFS) --report $(CHECKS_DIR)/bad/clock_gate_layers.rpt
 
 # TRANSITION
 check-transition: check-layout-input

@@ -8,6 +8,8 @@ from pathlib import Path
 TRUNK_LAYERS = ("M6", "M7")
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")   # repeaters of the tree
 CLOCK_GATE = re.compile(r"^ICG")
+# The flow puts a net on the trunk layers when every input it drives is on one of these.
+TRUNK_LOADS = re.compile(r"^(BUF|INV|CKINV|ICG)")
 CLOCK_PORTS = ("core_clk", "hclk")
 
 
@@ -105,7 +107,7 @@ def routing(path, offset):
 
 
 def clock_trees(components, nets, masters):
-    """Every net of the two trees, with whether it drives a register, latch, gate or macro."""
+    """Every net of the two trees, with whether it drives anything but buffers, inverters and clock gates."""
     pin_net = {}
     for name, net in nets.items():
         for inst, pin in net["pins"]:
@@ -130,13 +132,13 @@ def clock_trees(components, nets, masters):
                 pins = masters[master]["pins"]
                 if pins.get(pin) != "INPUT":
                     continue
+                if masters[master]["block"] or not TRUNK_LOADS.match(master):
+                    leaf = True
                 if PASS_THROUGH.match(master):
                     outputs = [out for out, direction in pins.items() if direction == "OUTPUT"]
                     queue += [pin_net[(inst, out)] for out in outputs if (inst, out) in pin_net]
-                else:
-                    leaf = True
-                    if CLOCK_GATE.match(master) and pin == "CLK" and (inst, "GCLK") in pin_net:
-                        queue.append(pin_net[(inst, "GCLK")])
+                elif CLOCK_GATE.match(master) and pin == "CLK" and (inst, "GCLK") in pin_net:
+                    queue.append(pin_net[(inst, "GCLK")])
             found[name] = (port, leaf)
     return found
 
@@ -165,7 +167,7 @@ def main():
     trees = clock_trees(components, nets, masters)
 
     lines = [f"Clock trunk layers of {args.def_file}", "",
-             f"Trunk nets are the clock nets that drive no register, latch, clock gate or macro.",
+             f"Trunk nets are the clock nets that drive only buffers, inverters and clock gates.",
              f"Each must run on {' and '.join(TRUNK_LAYERS)}, with only pin-access wires of at most {args.stub} um on other layers.", ""]
     trunk = sorted(name for name, (_, leaf) in trees.items() if not leaf)
     unrouted = [name for name in trunk if not nets[name]["routed"]]

@@ -1,5 +1,6 @@
 # Usage: CHECK_DEF=PLACED.def CHECK_CHAINS=CHAINS.txt openroad -exit scripts/floorplan_check.tcl
-# Exits 1 when the layout breaks a floorplan or scan target, 2 when it can't be read.
+# Exits 1 when the layout breaks a floorplan or scan target, 2 when it can't be read, and 3 when
+# the region density is the only target missed.
 
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : ""}]
@@ -35,8 +36,10 @@ if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
 
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-set failures 0
-proc fail {text} { global failures; incr failures; puts "FAIL: $text" }
+set figures {outline utilization macro_count region_density macro_orientation macro_places macro_fixed keep_outs
+    pin_sides scan_chains scan_chain_ends scan_pins signal_layers clock_trunk_layers}
+foreach figure $figures { set failures($figure) 0 }
+proc fail {figure text} { global failures; incr failures($figure); puts "FAIL: $text" }
 proc note {text} { puts "  $text" }
 proc um {value} { global dbu; expr {$value / $dbu} }
 
@@ -48,7 +51,7 @@ set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 set aspect [expr {$core_width / $core_height}]
 note [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 if {abs($aspect - $aspect_target) > $aspect_tolerance} {
-    fail [format "aspect %.3f, target %.2f" $aspect $aspect_target]
+    fail outline [format "aspect %.3f, target %.2f" $aspect $aspect_target]
 }
 
 set macros {}
@@ -70,9 +73,9 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 note [format "utilization %.1f%% (%d cells, %d macros)" [expr {100 * $utilization}] [llength $cells] [llength $macros]]
 if {$utilization > $utilization_limit} {
-    fail [format "utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+    fail utilization [format "utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
 }
-if {[llength $macros] != 24} { fail "[llength $macros] macros, 24 planned" }
+if {[llength $macros] != 24} { fail macro_count "[llength $macros] macros, 24 planned" }
 
 # REGION DENSITY
 set columns [expr {max(1, int(round($core_width / $region_size)))}]
@@ -119,7 +122,7 @@ for {set column 0} {$column < $columns} {incr column} {
         set all_free [expr {$all_free + $free}]
         if {$density > $worst} { set worst $density; set worst_key $key }
         if {$density > $region_limit} {
-            fail [format "region %s at %.1f, %.1f um is %.0f%% full" $key \
+            fail region_density [format "region %s at %.1f, %.1f um is %.0f%% full" $key \
                 [expr {$core_x + $column * $step_x}] [expr {$core_y + $row * $step_y}] [expr {100 * $density}]]
         }
     }
@@ -147,20 +150,20 @@ proc rows_under {inst} {
 }
 proc check_pair {first second edge channel_text} {
     global core flush south_channel
-    if {$first eq "" || $second eq ""} { fail "missing macro of pair $channel_text"; return }
+    if {$first eq "" || $second eq ""} { fail macro_places "missing macro of pair $channel_text"; return }
     if {[$first getOrient] ne "MY" || [$second getOrient] ne "R0"} {
-        fail "$channel_text: orientations [$first getOrient] and [$second getOrient], expected MY and R0 (pins facing)"
+        fail macro_orientation "$channel_text: orientations [$first getOrient] and [$second getOrient], expected MY and R0 (pins facing)"
     }
     set left [$first getBBox]
     set right [$second getBBox]
-    if {[$left xMax] >= [$right xMin]} { fail "$channel_text: no channel between the pair" }
+    if {[$left xMax] >= [$right xMin]} { fail macro_places "$channel_text: no channel between the pair" }
     foreach inst [list $first $second] {
         set box [$inst getBBox]
         set lift [um [expr {[$box yMin] - [$core yMin]}]]
-        if {$edge eq "south" && ($lift < -$flush || $lift > $south_channel + $flush)} { fail "[$inst getName] is not on the south edge" }
-        if {$edge eq "south" && $lift > $flush && [rows_under $inst]} { fail "[$inst getName] has rows under it" }
-        if {$edge eq "north" && abs([um [expr {[$box yMax] - [$core yMax]}]]) > $flush} { fail "[$inst getName] is not on the north edge" }
-        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "[$inst getName] is not fixed" }
+        if {$edge eq "south" && ($lift < -$flush || $lift > $south_channel + $flush)} { fail macro_places "[$inst getName] is not on the south edge" }
+        if {$edge eq "south" && $lift > $flush && [rows_under $inst]} { fail macro_places "[$inst getName] has rows under it" }
+        if {$edge eq "north" && abs([um [expr {[$box yMax] - [$core yMax]}]]) > $flush} { fail macro_places "[$inst getName] is not on the north edge" }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail macro_fixed "[$inst getName] is not fixed" }
     }
 }
 for {set k 0} {$k < 4} {incr k} {
@@ -172,7 +175,7 @@ for {set k 0} {$k < 8} {incr k} {
 foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
-        fail "[$inst getName] lies outside the core"
+        fail macro_places "[$inst getName] lies outside the core"
     }
 }
 set intruders 0
@@ -184,11 +187,11 @@ foreach inst $cells {
         if {[$box xMax] > [$keep xMin] - $reach && [$box xMin] < [$keep xMax] + $reach &&
             [$box yMax] > [$keep yMin] - $reach && [$box yMin] < [$keep yMax] + $reach} {
             incr intruders
-            if {$intruders <= 5} { fail "[$inst getName] lies within the $halo um keep-out of [$macro getName]" }
+            if {$intruders <= 5} { fail keep_outs "[$inst getName] lies within the $halo um keep-out of [$macro getName]" }
         }
     }
 }
-if {$intruders > 5} { fail "[expr {$intruders - 5}] more cells in macro keep-outs" }
+if {$intruders > 5} { fail keep_outs "[expr {$intruders - 5}] more cells in macro keep-outs" }
 
 # PINS: SIDES AND LAYERS
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
@@ -221,14 +224,14 @@ foreach term [$block getBTerms] {
     }
     if {$side ne $expected || $layer ne $expected_layer} {
         incr wrong
-        if {$wrong <= 5} { fail "pin $name on the $side edge on $layer, expected $expected on $expected_layer" }
+        if {$wrong <= 5} { fail pin_sides "pin $name on the $side edge on $layer, expected $expected on $expected_layer" }
     }
     if {$name eq "core_clk"} {
         set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
-        if {abs($x - $centre) > 0.05 * [$die dx]} { fail "core_clk is [format %.1f [um [expr {$x - $centre}]]] um from the north centre" }
+        if {abs($x - $centre) > 0.05 * [$die dx]} { fail pin_sides "core_clk is [format %.1f [um [expr {$x - $centre}]]] um from the north centre" }
     }
 }
-if {$wrong > 5} { fail "[expr {$wrong - 5}] more pins on the wrong edge or layer" }
+if {$wrong > 5} { fail pin_sides "[expr {$wrong - 5}] more pins on the wrong edge or layer" }
 
 # SCAN CHAINS
 set channel [open $chain_file r]
@@ -241,29 +244,30 @@ foreach line [split [read $channel] \n] {
     set tail($chain) [list $flop $domain]
 }
 close $channel
-if {[array size length] != $chain_count} { fail "[array size length] scan chains, $chain_count planned" }
+if {[array size length] != $chain_count} { fail scan_chains "[array size length] scan chains, $chain_count planned" }
 set lengths [lmap chain [array names length] { set length($chain) }]
 if {[llength $lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     note "scan chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
-    if {$spread > 1} { fail "scan chains differ by $spread flops" }
+    if {$spread > 1} { fail scan_chains "scan chains differ by $spread flops" }
 }
 foreach chain [array names tail] {
     lassign $tail($chain) flop domain
-    if {[string match *sync_stage* $flop]} { fail "chain $chain ends on synchronizer flop $flop" }
+    if {[string match *sync_stage* $flop]} { fail scan_chain_ends "chain $chain ends on synchronizer flop $flop" }
 }
 set loose 0
 foreach inst $cells {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {[[$inst findITerm SI] getNet] eq "NULL" || [[$inst findITerm SE] getNet] eq "NULL"} { incr loose }
 }
-if {$loose} { fail "$loose scan flops with an open SI or SE pin" }
+if {$loose} { fail scan_pins "$loose scan flops with an open SI or SE pin" }
 
 # ROUTING LAYERS
 # Applies once the layout holds wires: signals stay on M7 and below, and clock trunks (the nets
 # under a non-default rule) run on M6 and M7 but for short ways into pins.
+set routed [exec awk {/^NETS/{inside=1} /^END NETS/{inside=0} inside && /ROUTED/{count++} END{print count+0}} $def_file]
 set high [exec awk {/^NETS/{inside=1} /^END NETS/{inside=0} inside && / (M8|M9) /{count++} END{print count+0}} $def_file]
-if {$high} { fail "$high routed signal segments above M$top_signal_layer" }
+if {$high} { fail signal_layers "$high routed signal segments above M$top_signal_layer" }
 
 set trunks 0
 set trunk_off 0
@@ -299,15 +303,25 @@ foreach net [$block getNets] {
     if {$total > 0 && $off > max(0.1 * $total, 5.0 * $dbu)} {
         incr trunk_off
         if {$trunk_off <= 5} {
-            fail [format "clock trunk %s has %.1f of %.1f um off M6 and M7" [$net getName] [um $off] [um $total]]
+            fail clock_trunk_layers [format "clock trunk %s has %.1f of %.1f um off M6 and M7" [$net getName] [um $off] [um $total]]
         }
     }
 }
 note "$trunks clock trunk nets routed"
-if {$trunk_off > 5} { fail "[expr {$trunk_off - 5}] more clock trunk nets off M6 and M7" }
+if {$trunk_off > 5} { fail clock_trunk_layers "[expr {$trunk_off - 5}] more clock trunk nets off M6 and M7" }
 
-if {$failures} {
-    puts "floorplan check: $failures failures"
-    exit 1
+# FIGURES
+set failed {}
+foreach figure $figures {
+    if {!$routed && $figure in {signal_layers clock_trunk_layers}} {
+        puts "CHECK $figure - 0 NOT RUN, the layout holds no wires"
+        continue
+    }
+    puts "CHECK $figure $failures($figure) 0 [expr {$failures($figure) ? "FAIL" : "PASS"}]"
+    if {$failures($figure)} { lappend failed $figure }
+}
+if {[llength $failed]} {
+    puts "floorplan check: failing on [join $failed {, }]"
+    exit [expr {$failed eq "region_density" ? 3 : 1}]
 }
 puts "floorplan check: pass"
