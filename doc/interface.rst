@@ -142,11 +142,11 @@ The output of a tile has exactly as many beats as its input, and tiles leave in 
 
 Output beat *j* of a window carries in slot *b* the record of rank *j* among the window's slot-*b* records. Within one slot the records of a window are ranked by:
 
-1. kept records before null records,
+1. kept records before null and dropped records,
 2. kept records in increasing degree,
 3. then by input beat number within the window, earlier first.
 
-So every beat addresses each bank at most once, and in each slot the null records are the last ones of the window.
+So every beat addresses each bank at most once, and in each slot the null and dropped records are the last ones of the window.
 
 ``m_axis_tuser`` carries these fields. The plan fields are nonzero only on a tile's first beat.
 
@@ -191,13 +191,13 @@ Work tile *k* holds the records numbered *kq* to *kq* + *q* - 1 in offset order.
 Input flow control
 ------------------
 
-``s_axis_tready`` is low in each of these cases:
+``s_axis_tready`` is low only in these cases:
 
 * ``core_rst_n`` is low. The gate acts at once, before any clock edge.
 * The core has been reset and has not yet received a configuration from the register file.
 * CONTROL.ENABLE is 0 and the beat would start a new tile. A tile in progress is always completed.
 * The input buffer is full. This happens when the half of the tile buffer that the tile needs is still being read, for example while the east side applies back-pressure.
-* The beat ends a tile (``s_axis_tlast``, or the 256th beat) and either the previous tile still has more than 24 beats to read out of the tile buffer, or the previous tile's first output beat has not yet been formed. This hold keeps the latency bound for every tile, including a short tile behind a full one and short tiles back to back.
+* The beat ends a tile (``s_axis_tlast``, or the 256th beat) and either the previous tile still has more than 24 beats (17 at ``SORT_WINDOW`` 32) to read out of the tile buffer, or the previous tile's first output beat has not yet been formed. This hold keeps the latency bound for every tile, including a short tile behind a full one and short tiles back to back.
 
 The last case is the only combinational path from an input to an output. It is timed against both west budgets.
 
@@ -206,12 +206,12 @@ Throughput and latency
 
 With ``m_axis_tready`` held high and back-to-back full tiles of 256 beats, the block accepts one beat every cycle and sends one beat every cycle, so a tile takes 256 core cycles.
 
-Latency is counted from the core_clk edge at which a tile's last beat is accepted to the edge at which its first output beat is accepted. It is at most 48 cycles for every tile when ``m_axis_tready`` is held high. The bound holds for tiles of any length and mix. Back-to-back full tiles have a latency of 24 cycles.
+Latency is counted from the core_clk edge at which a tile's last beat is accepted to the edge at which its first output beat is accepted. It is at most 48 cycles for every tile when ``m_axis_tready`` is held high. The bound holds for tiles of any length and mix. Back-to-back full tiles have a latency of 24 cycles at ``SORT_WINDOW`` 16 and 31 at 32.
 
 Registers
 ---------
 
-The register file is an AHB-Lite slave with no wait states. Addresses are byte addresses, and ``ahb_haddr[11:2]`` selects a 32-bit register. Every transfer is taken as a word transfer, whatever ``ahb_hsize`` says. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A write takes effect at the end of its data phase. A read returns the register as it stands at the end of the previous write's data phase, so a read right after a write to the same register returns the new value. Reads of unused addresses return 0 and writes to them are ignored. Every response is OKAY.
+The register file is an AHB-Lite slave with no wait states. Addresses are byte addresses, and ``ahb_haddr[11:2]`` selects a 32-bit register. Every transfer is taken as a word transfer, whatever ``ahb_hsize`` says. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A write takes effect at the end of its data phase. A read returns the register as it stands at the end of the previous write's data phase, so a read right after a write to the same register returns the new value. Reads of unused addresses return 0 and writes to them are ignored. Bits that the table does not list read 0, and writes to them are ignored. Every response is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ The register file is an AHB-Lite slave with no wait states. Addresses are byte a
      - TILE_SIZE
      - RW
      - 0x0000_0800
-     - [11:0] records per work tile. A write of any value other than 64, 128, 256, 512, 1,024 or 2,048 leaves the register unchanged and sets STATUS.CFG_ERROR
+     - [11:0] records per work tile. A write whose 32-bit value is other than 64, 128, 256, 512, 1,024 or 2,048 leaves the register unchanged and sets STATUS.CFG_ERROR
    * - 0x008
      - OFFSET_MASK
      - RW
@@ -241,7 +241,7 @@ The register file is an AHB-Lite slave with no wait states. Addresses are byte a
      - STATUS
      - RO, W1C
      - 0x0000_0000
-     - [0] CFG_PENDING, a configuration is on its way to the core. [1] CFG_ERROR, sticky, cleared by writing 1. [2] CORE_READY, the core is out of reset and holds a configuration
+     - [0] CFG_PENDING, a written configuration is on its way to the core. [1] CFG_ERROR, sticky, cleared by writing 1. [2] CORE_READY, the core is out of reset and holds a configuration
    * - 0x010
      - DROP_COUNT
      - RO
@@ -271,14 +271,14 @@ The register file is an AHB-Lite slave with no wait states. Addresses are byte a
      - LAST_PLAN
      - RO
      - 0
-     - Plan carried by the latest tile's first output beat: [5:0] WORK_TILES, [17:6] QUOTA, [29:18] WORK
+     - Plan of the latest tile whose first output beat has been formed, which under back-pressure can be before that beat is accepted: [5:0] WORK_TILES, [17:6] QUOTA, [29:18] WORK
 
-The five counters are 32 bits wide, count in the core domain, wrap at 2\ :sup:`32`, and are cleared by the core reset. Their values and LAST_PLAN reach the register file as snapshots, which the register file requests continuously. A read returns values that the core held together at one core_clk edge no more than 16 hclk cycles before the read's data phase. After an ``hresetn`` the snapshot registers read 0 until the first snapshot arrives.
+The five counters are 32 bits wide, count in the core domain, wrap at 2\ :sup:`32`, and are cleared by the core reset. DROP_COUNT and OVERLONG_COUNT count when ingest checks the beat, which waits while the input buffer is full, so a tile's first drops can stay uncounted for as long as the east side stalls. Their values and LAST_PLAN reach the register file as snapshots, which the register file requests continuously. A read returns values that the core held together at one core_clk edge no more than 16 hclk cycles before the read's data phase. After an ``hresetn`` the snapshot registers read 0 until the first snapshot arrives.
 
 Configuration
 -------------
 
-CONTROL.ENABLE, TILE_SIZE and OFFSET_MASK form the configuration. The register file sends it to the core as one word whenever it changes, and again after either reset ends. STATUS.CFG_PENDING is 1 from a write that changes the configuration until the core has captured it, and a transfer completes within 12 hclk cycles of the write when no reset intervenes. Several writes while one transfer is in flight are merged, and the core ends up with the last values written.
+CONTROL.ENABLE, TILE_SIZE and OFFSET_MASK form the configuration. The register file sends it to the core as one word whenever it changes, and again after either reset ends. STATUS.CFG_PENDING is 1 from a write that changes the configuration until the core has captured it. It returns to 0 within 12 hclk cycles of the last changing write, merged writes included, when no reset intervenes. Several writes while one transfer is in flight are merged, and the core ends up with the last values written.
 
 Each tile uses the TILE_SIZE and OFFSET_MASK that the core holds when the tile's first beat is accepted. A write in the middle of a tile therefore never changes that tile, and every tile whose first beat is accepted after STATUS.CFG_PENDING has returned to 0 uses the new values.
 
@@ -304,7 +304,7 @@ The two resets are independent. Each clears its own domain and its own side of t
      - the longer of the two
      - Each as above. The core accepts beats once it has received the reset configuration
 
-The minimum lengths cover every clock, pipeline and handshake that the reset must clear. A ``core_rst_n`` of 16 core cycles lasts longer than four hclk cycles, so the register file always sees it and sends the configuration again. An ``hresetn`` of four hclk cycles lets a configuration capture that is under way in the core finish before the register file may load new data into the crossing. Held crossing data has no reset for this reason.
+The core holds the configuration again within 24 hclk cycles of either reset's end, and STATUS.CORE_READY reads 0 until then. The minimum lengths cover every clock, pipeline and handshake that the reset must clear. A ``core_rst_n`` of 16 core cycles lasts longer than four hclk cycles, so the register file always sees it and sends the configuration again. An ``hresetn`` of four hclk cycles lets a configuration capture that is under way in the core finish before the register file may load new data into the crossing. Held crossing data has no reset for this reason.
 
 No port accepts a transfer while the logic behind it is in reset. A beat presented in the first core cycle after the core is ready, and an AHB transfer in the first hclk cycle after ``hresetn`` rises, are taken normally.
 
