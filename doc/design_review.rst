@@ -40,8 +40,8 @@ The architecture plan was reviewed against the requirements alone before design 
    * - DR6
      - After one domain's reset the core runs on defaults while AHB reads programmed values. A write during a tile gives the tile its successor's TILE_SIZE
      - serious
-     - The register file resends the whole configuration after either reset. The core holds ``s_axis_tready`` low until it has one. Configuration captured at a tile's first beat
-     - ``test=core_reset``, ``test=ahb_reset`` (one and two prior writes), ``test=config`` (write in mid-tile)
+     - The register file resends the whole configuration after either reset. The core holds ``s_axis_tready`` low until it has one. Configuration captured at a tile's first beat. After a core reset the hclk side returns its request to 0, so the core takes only a transfer launched after the reset
+     - ``test=core_reset``, ``test=ahb_reset`` (one and two prior writes), ``test=config`` (write in mid-tile). Unit test ``config-crossing`` (a core reset alone after one and two transfers with a write during it, and a write ending in each hclk cycle around the reset's start, with STATUS read in every cycle)
    * - DR7
      - SRAM derates fail the constraint check, and an early derate on checks cuts the SRAM hold check below 50 ps
      - serious

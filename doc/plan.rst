@@ -237,11 +237,13 @@ Clocks and resets
 ``core_clk`` (740.7 ps at 1.35 GHz, 689.6 ps at 1450 MHz) reaches every datapath register and all 24 macros. ``hclk`` (2.5 ns) reaches only the register file and its half of each crossing. The two clocks are asynchronous.
 
 - Configuration crosses from hclk to core_clk as held data qualified by a request level, synchronized by three core_clk stages and acknowledged through two hclk stages. Status counters cross the other way as snapshots, requested continuously by the hclk side.
-- Held crossing data has no reset. A reset of one side clears only its handshake flops, so the other side sees either no request or a request for data that is still stable.
+- Held crossing data has no reset. A core reset clears the core's acknowledge and request synchronizer, and the hclk side returns its request to 0 as soon as it sees the core-ready level fall. After the reset the core therefore sees only requests launched after it, which carry the registers as they then stand.
+- The acknowledge clears one core cycle after the core-ready level falls, so the hclk side sees the core leave its run no later than the cleared acknowledge. CFG_PENDING and CORE_READY change on an acknowledge only while the core is seen running, so a reset never counts as a delivery.
+- An ``hresetn`` returns the request to 0. If the core had acknowledged an odd number of transfers, it captures the held data once more, which is the last word launched and still stable, and then receives the reset configuration.
 - ``core_rst_n`` is asserted asynchronously through the reset synchronizer and released after three core_clk edges. It gates ``s_axis_tready`` at once. ``hresetn`` is a synchronous reset of the hclk domain, timed under the AHB budget, with no synchronizer, so the register file leaves reset on the same hclk edge as the bus.
 - Every flop except the reset synchronizer has a synchronous reset or none, because ASAP7's scan flops have no asynchronous reset.
 
-The minimum reset lengths follow from the crossings. A core reset must be seen by the two hclk synchronizer stages of the core-ready level, which needs a low pulse of at least two hclk periods plus one for sampling. The synchronizer stretches the pulse by three core cycles, and 16 core cycles (11.9 ns at 1.35 GHz, 11.0 ns at 1450 MHz) cover 7.5 ns with margin. An hclk reset must outlast a capture already started in the core, which takes three synchronizer stages and one capture cycle (3.0 ns at 1.35 GHz, 2.8 ns at 1450 MHz). Four hclk cycles (10 ns) cover it at both grades.
+The minimum reset lengths follow from the crossings. A core reset must be seen by the two hclk synchronizer stages of the core-ready level, which needs a low pulse of at least two hclk periods plus one for sampling. The synchronizer stretches the pulse by three core cycles, and 16 core cycles (11.9 ns at 1.35 GHz, 11.0 ns at 1450 MHz) cover 7.5 ns with margin. The core reset must also end after the hclk side has returned its request to 0, which happens at most one core cycle and three hclk cycles after the reset starts (8.2 ns, or 10.7 ns if a synchronizer stage resolves late). The release comes at least 16 core cycles and two synchronizer edges after the start (12.4 ns at 1450 MHz). An hclk reset must outlast a capture already started in the core, which takes three synchronizer stages and one capture cycle (3.0 ns at 1.35 GHz, 2.8 ns at 1450 MHz). Four hclk cycles (10 ns) cover it at both grades.
 
 Floorplan
 ---------

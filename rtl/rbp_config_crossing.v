@@ -31,12 +31,17 @@ module rbp_config_crossing (
     wire        acknowledge_seen;
     wire        idle = (acknowledge_seen == request);
     wire        launch = idle & resend & core_running;
+    wire        delivered = idle & ~resend & core_running;
 
     always @(posedge hclk) begin
         if (launch)
             held_config <= {config_enable, config_tile_size, config_offset_mask};
     end
 
+    // A core reset clears the core's acknowledge, so request returns to 0 as
+    // soon as the reset is seen here. The core's request synchronizer is held
+    // in reset meanwhile, and the minimum core reset outlasts this, so after
+    // the reset the core sees only requests launched after it.
     always @(posedge hclk) begin
         if (!hresetn) begin
             request <= 1'b0;
@@ -44,7 +49,9 @@ module rbp_config_crossing (
             cfg_pending <= 1'b0;
             core_ready <= 1'b0;
         end else begin
-            if (launch)
+            if (~core_running)
+                request <= 1'b0;
+            else if (launch)
                 request <= ~request;
 
             if (config_changed | ~core_running)
@@ -54,12 +61,12 @@ module rbp_config_crossing (
 
             if (config_changed)
                 cfg_pending <= 1'b1;
-            else if (idle & ~resend)
+            else if (delivered)
                 cfg_pending <= 1'b0;
 
             if (~core_running)
                 core_ready <= 1'b0;
-            else if (idle & ~resend)
+            else if (delivered)
                 core_ready <= 1'b1;
         end
     end
@@ -77,11 +84,15 @@ module rbp_config_crossing (
         .q     (request_seen)
     );
 
+    // Acknowledge clears one cycle after running falls, so the register side
+    // sees the core leave its run no later than it sees the cleared
+    // acknowledge, and never takes the reset for a delivery.
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
-            acknowledge <= 1'b0;
             running <= 1'b0;
             cfg_valid <= 1'b0;
+            if (!running)
+                acknowledge <= 1'b0;
         end else begin
             running <= 1'b1;
             if (capture) begin

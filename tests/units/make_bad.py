@@ -31,6 +31,19 @@ CASES = {
                    "work_tiles <= (tiles == 6'd0) ? 6'd1 : tiles;",
                    "work_tiles <= tiles;")],
     },
+    # The request keeps its level through a core reset, so the core can take
+    # the held word of before the reset.
+    "crossing-request-kept": {
+        "edits": [("rtl/rbp_config_crossing.v",
+                   "if (~core_running) request <= 1'b0; else if (launch) request <= ~request;",
+                   "if (launch) request <= ~request;")],
+    },
+    # A cleared acknowledge counts as a delivery while the core is in reset.
+    "crossing-delivered-in-reset": {
+        "edits": [("rtl/rbp_config_crossing.v",
+                   "wire delivered = idle & ~resend & core_running;",
+                   "wire delivered = idle & ~resend;")],
+    },
     "formatter-ready-ignored": {
         "wrap": FORMATTER,
         "edits": [(FORMATTER[1], "localparam READY_IGNORED = 0;", "localparam READY_IGNORED = 1;")],

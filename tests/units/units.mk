@@ -17,7 +17,8 @@ UNIT_MACRO_MODELS := models/fakeram_256x128.v models/fakeregfile_64x64.v
 
 # UNIT TESTS
 # Each test names its top, its own files and, for a random start state, the module and seed.
-UNIT_TESTS := degree-counters planner formatter formatter-32 credit-loop credit-loop-32 pingpong pingpong-2
+UNIT_TESTS := degree-counters planner formatter formatter-32 credit-loop credit-loop-32 pingpong pingpong-2 \
+	config-crossing
 
 UNIT_TOP_degree-counters := degree_counters_tb
 UNIT_FILES_degree-counters := tests/units/degree_counters_tb.sv
@@ -31,6 +32,8 @@ UNIT_TOP_credit-loop := credit_loop_tb
 UNIT_FILES_credit-loop := tests/units/credit_loop_tb.sv
 UNIT_TOP_credit-loop-32 := credit_loop_32_tb
 UNIT_FILES_credit-loop-32 := tests/units/credit_loop_tb.sv
+UNIT_TOP_config-crossing := config_crossing_tb
+UNIT_FILES_config-crossing := tests/units/config_crossing_tb.sv
 
 # The first run is in four states from unknown flops, the second in two states from a random
 # start, as the block powers up.
@@ -106,7 +109,8 @@ unit-tests:
 # BAD CASES
 # Each case runs one test on a copy of the RTL with a fault, and must end in the failure named.
 UNIT_BAD_CASES := degree-forward planner-no-tile formatter-ready-ignored formatter-credit-late \
-	formatter-credit-slow formatter-credit-twice sorter-credit-stuck degree-stale-words
+	formatter-credit-slow formatter-credit-twice sorter-credit-stuck degree-stale-words \
+	crossing-request-kept crossing-delivered-in-reset
 
 UNIT_BAD_TEST_degree-forward := degree-counters
 UNIT_BAD_SEEN_degree-forward := ^mismatch tile
@@ -124,6 +128,10 @@ UNIT_BAD_TEST_sorter-credit-stuck := credit-loop
 UNIT_BAD_SEEN_sorter-credit-stuck := ^BENCH FAIL credit: .*went negative
 UNIT_BAD_TEST_degree-stale-words := pingpong
 UNIT_BAD_SEEN_degree-stale-words := ^BENCH FAIL model: tile [0-9]+ beat
+UNIT_BAD_TEST_crossing-request-kept := config-crossing
+UNIT_BAD_SEEN_crossing-request-kept := ^BENCH FAIL stale:
+UNIT_BAD_TEST_crossing-delivered-in-reset := config-crossing
+UNIT_BAD_SEEN_crossing-delivered-in-reset := ^BENCH FAIL pending:
 
 $(addprefix unit-bad-,$(UNIT_BAD_CASES)): unit-bad-%: $(UNITS_DIR)/models.f
 	@$(PYTHON) tests/units/make_bad.py $* $(UNITS_DIR)/bad/$* --design $(DESIGN_JSON) > /dev/null

@@ -94,9 +94,9 @@ CI (`.ci/run`) runs `make ci` and links `build` to a folder of its own, `/var/ca
 | `make checks` | The project's own checks: scan shift, four-state reset, cells, outline, SLVT share, clock trunk layers, transition, clock skew, and the stand-in for the macro M4 spacing markers (after a whole sign-off run) |
 | `make views-checks` | The timing models against the flat block, the abstract against the DEF, and the drop-in check of the abstract against release 1.2's |
 | `make reset-bound` | The `core_rst_n` bound at 689.6 ps and at 740.7 ps, timed one way and stated in each report; `reset-bound-bad` fails on a late arrival |
-| `make unit-tests`, `make unit-tests-bad` | The unit tests of the degree counters, planner, output formatter and credit loop, and the ping-pong bench, then their bad cases |
+| `make unit-tests`, `make unit-tests-bad` | The unit tests of the degree counters, planner, output formatter, credit loop and configuration crossing, and the ping-pong bench, then their bad cases |
 | `make eco-bad` | The bad cases of the ECO stage: a routed database whose ready gate lost its port buffer must stop it, and a slower port buffer must fail its port-path check |
-| `make floorplan-check` | Outline, macro rows, channels, densest placed region and scan chains of the placed DEF |
+| `make floorplan-check`, `make floorplan-check-bad` | Outline, utilization, macro rows, orientation and keep-outs, pin edges and layers, densest placed region and scan chains of the placed DEF, and the routing layers when given a routed one (`FLOORPLAN_DEF=build/flow/final.def`). Only the region density may fail while `signoff/pending` lists `floorplan-check-density`. The bad case must fail on each figure that it spoils |
 
 ## Where things are
 
