@@ -57,6 +57,14 @@ name = "fakeregfile_64x64"
 lib = { slow = "build/kit/lib/macros/fakeregfile_64x64.lib", typical = "build/kit/lib/macros/fakeregfile_64x64.lib", fast = "build/kit/lib/macros/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.v"]
 
+# EXTRA BENCH
+# A core reset alone with a register write during it, after one and after two transfers.
+[[extra_bench]]
+top = "core_reset_config_tb"
+files = ["tests/resets/core_reset_config_tb.sv"]
+plusargs = ["+test=mask +seed=1", "+test=mask_even +seed=2", "+test=enable +seed=3",
+            "+test=enable_even +seed=4", "+test=mask +seed=5", "+test=mask_even +seed=6"]
+
 # SCAN
 # The chains, their lockup latches and the scan_out buffers are added in the layout. Functional mode holds scan_en low.
 
