@@ -148,8 +148,8 @@ eco: detail_route
 	$(call layout_stage,eco,$(FLOW_DIR)/detail_route.odb,$(SDC) flow/report.tcl $(PENDING_KEYS))
 
 # Bad cases of the ECO stage, each in a folder of its own: a routed database whose ready gate has no
-# port buffer must stop the stage, and a slower port buffer (BUFx4, which with the stage's other two
-# changes read -6.7 ps in the trial) must fail its port-path check.
+# port buffer must stop the stage, and a slower port buffer (BUFx3 in RVT in place of SLVT) must fail
+# its port-path check.
 ECO_BAD_DIR := build/eco_bad
 .PHONY: eco-bad
 eco-bad: detail_route
@@ -162,7 +162,7 @@ eco-bad: detail_route
 		{ tail -5 $(ECO_BAD_DIR)/unbuffered/eco.log; echo "eco: stopped for another reason" >&2; exit 1; }
 	@echo "eco: stopped on the gate without its port buffer, as it must"
 	@cp $(FLOW_DIR)/detail_route.odb $(ECO_BAD_DIR)/slower/detail_route.odb
-	@if FLOW_DIR=$(ECO_BAD_DIR)/slower ECO_PORT_BUFFER_MASTER=BUFx4_ASAP7_75t_SL $(PNR) flow/eco.tcl \
+	@if FLOW_DIR=$(ECO_BAD_DIR)/slower ECO_PORT_BUFFER_MASTER=BUFx3_ASAP7_75t_R $(PNR) flow/eco.tcl \
 		> $(ECO_BAD_DIR)/slower/eco.log 2>&1; then echo "eco: the port-path check passed a slower buffer" >&2; exit 1; fi
 	@grep -q "FLOW FAIL: flow-eco-port-path" $(ECO_BAD_DIR)/slower/eco.log || \
 		{ tail -5 $(ECO_BAD_DIR)/slower/eco.log; echo "eco: failed for another reason" >&2; exit 1; }

@@ -43,7 +43,8 @@ views:
 	@echo "views: in $(VIEWS_DIR)"
 
 # The abstract and the timing models are kept in the repository for the top, those of the current
-# release in views/ and those of releases 1.1 and 1.2 in views/release-1.1 and views/release-1.2.
+# release in views/ and those of releases 1.1, 1.2 and 2.0 in views/release-1.1, views/release-1.2
+# and views/release-2.0.
 VIEWS_COPY_DIR ?= views
 
 views-copy:

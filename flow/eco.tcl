@@ -89,11 +89,17 @@ proc resize {inst master_name} {
     if {![$inst swapMaster $master]} { error "eco: swapMaster on [$inst getName] failed" }
     puts "eco: [$inst getName] $old -> $master_name"
 }
-set ingest_buffer [$block findInst tlast_ingest_buffer]
-if {$ingest_buffer eq "NULL"} { error "eco: no instance tlast_ingest_buffer" }
-if {[[[$ingest_buffer findITerm A] getNet] getName] ne [$tlast_net getName]} {
-    error "eco: tlast_ingest_buffer is not on s_axis_tlast"
+# The port's other load is the buffer for the ingest's loads. flow/place.tcl adds it as
+# tlast_ingest_buffer, and the repair after the tree may put a slew buffer of its own in its place.
+set other_loads {}
+foreach iterm [$tlast_net getITerms] {
+    if {[$iterm getInst] ne $port_buffer} { lappend other_loads [$iterm getInst] }
 }
+if {[llength $other_loads] != 1 || ![string match BUF* [[[lindex $other_loads 0] getMaster] getName]]} {
+    error "eco: s_axis_tlast drives [llength $other_loads] cells besides its port buffer, one buffer expected"
+}
+set ingest_buffer [lindex $other_loads 0]
+set port_buffer_resized [expr {[[$port_buffer getMaster] getName] ne $port_buffer_master}]
 resize $port_buffer $port_buffer_master
 resize $ingest_buffer $ingest_buffer_master
 
@@ -198,10 +204,13 @@ close $channel
 puts [format "eco: port path %+.1f ps; other paths setup WNS %.1f ps, hold WNS %.1f ps" $gain $other_setup $other_hold]
 puts "eco: $violations router violations, $unrouted unrouted nets"
 
-# The trials on so11's wires gave +2.0 ps for the three changes together; less than half of it
+# The trials on so11's wires gave +1.1 ps for the pin trade and the ingest's buffer, and +2.0 ps
+# with a BUFx6f port buffer made a BUFx3. Less than half of what the changes made here gave there
 # means the edit missed.
+set expected [expr {$port_buffer_resized ? 2.0 : 1.1}]
 require flow-eco-drc [expr {$violations == 0}] "$violations router violations"
 require flow-eco-open [expr {$unrouted == 0}] "$unrouted unrouted nets"
-require flow-eco-port-path [expr {$gain >= 1.0}] [format "the port path gained %.1f ps at SS, 1.0 ps or more expected" $gain]
+require flow-eco-port-path [expr {$gain >= $expected / 2}] \
+    [format "the port path gained %.1f ps at SS, %.2f ps or more expected" $gain [expr {$expected / 2}]]
 require flow-eco-setup [expr {$other_setup >= 0}] [format "setup WNS %.1f ps on the other paths" $other_setup]
 require flow-eco-hold [expr {$other_hold >= 0}] [format "hold WNS %.1f ps" $other_hold]
