@@ -81,3 +81,4 @@ b11,a7ec3a2,global_route,16,68689,97379,-54.5,-0.0545,6.1,1,,46847,t1_trial_689.
 b11,a7ec3a2,detail_route,16,68689,97623,-52.5,-0.0525,6.9,1,0,46847,t1_trial_689.rst,,,,
 b12,uncommitted,eco,16,68689,97622,-43.0,-0.043,6.9,,0,46847,b12_port_eco.rst,-1,3,3.3,13.0
 b13,e266e5b,eco,16,68689,97623,-50.5,-0.0505,6.9,,0,46847,b12_port_eco.rst,0,4,3.3,5.3
+b14,d8e819a,eco,16,68919,96920,-51.3,-0.0513,7.4,1,0,46847,b14_crossing.rst,0,4,,4.97
